@@ -3,8 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# Size check ceiling at twice the planned 80,000 instances, because synthesis settings alone move the count by half
-cells = 160000
+# Size check ceiling at twice the planned 45,000 synthesized cells, because synthesis settings alone move the count by half
+cells = 90000
 
 [limits]
 ir_drop_pct = 3
@@ -79,3 +79,8 @@ load_ff = 3.0
 figure = "bundles_per_cycle_per_three_lanes"
 value = "bench_min_bundles_per_cycle * 3 / bench_decode_lanes"
 min = 0.99
+
+# Outline fixed at RTL freeze, 198.72 x 99.36 um, the base placed at 53% of its core
+[[goal]]
+figure = "die_area_um2"
+max = 19745
