@@ -7,7 +7,9 @@ SHELL := bash
 export DESIGN_NAME := idu
 export PROJECT_ROOT := $(CURDIR)
 
-# Revision: base, or final from eco/final.patch on a copy of the RTL
+# Revision: base, or final from eco/final.patch on a copy of the RTL. Without a
+# revision, make signoff signs off both.
+SIGNOFF_BOTH := $(if $(filter undefined,$(origin REVISION)),1)
 REVISION ?= base
 ifeq ($(REVISION),final)
 BUILD := build/revision-final
@@ -114,7 +116,9 @@ GRT_FROM ?= cts
 PREVIOUS_grt := $(GRT_FROM)
 INPUT_floorplan := $(BUILD)/synth/idu.v
 STAGE_SCRIPTS := $(addprefix flow/,$(addsuffix .tcl,$(STAGES)))
-FLOW_SHARED = $(filter-out $(STAGE_SCRIPTS) flow/reports.tcl,$(sort $(shell find flow -type f -not -path '*/__pycache__/*' 2> /dev/null)))
+# Files that the stage scripts source or run, hashed with every stage
+FLOW_SHARED = $(addprefix flow/,common.tcl settings.tcl route_settings.tcl clock_report.tcl picture.tcl \
+  port_registers.tcl timing_model.tcl gds_merge.py unit_map.py congestion_map.py)
 
 define layout_stage
 .PHONY: $(1)
@@ -175,7 +179,7 @@ scan-shift: $(LAYOUT_NETLIST)
 # Floorplan and scan targets of the placed design
 .PHONY: check-floorplan
 check-floorplan:
-	@python3 scripts/check_floorplan.py --revision $(REVISION) $(BUILD)/place/idu.def
+	@python3 scripts/check_floorplan.py --revision $(REVISION) --routed $(BUILD)/final/idu.def $(BUILD)/place/idu.def
 
 # Flow reports against signoff/pending
 .PHONY: check-reports
@@ -214,24 +218,45 @@ cases-check:
 .PHONY: flow
 flow: final
 
-# Sign-off of this revision: the command's every check on the final layout, written
-# to build/signoff/idu-<revision>, and the project's own checks of that layout.
-# SIGNOFF_RECORD=1 writes the run's figures to runs/signoff.csv.
+# Sign-off. Without REVISION, both revisions from synthesis to GDS (the base, then the
+# final revision from eco/final.patch in the same outline), the sign-off command and
+# the own checks of each, and the outline and pin comparison, with one verdict line
+# for each revision. With REVISION=base or REVISION=final, that revision alone.
+# SIGNOFF_RECORD=1 writes the run's figures to runs/signoff.csv, and SIGNOFF_RELEASE=1
+# adds the sign-off command's release bars.
 SIGNOFF_OUT := build/signoff/idu-$(REVISION)
 SIGNOFF_DEFINES := $(if $(filter final,$(REVISION)),-D revision=final -D design=designs/idu-final.json -D build=$(BUILD))
 SIGNOFF_CONFIG := $(if $(filter final,$(REVISION)),signoff/idu-final.toml,signoff/idu.toml)
+SIGNOFF_RECORD ?=
+SIGNOFF_RELEASE ?=
+SIGNOFF_FLAGS := $(if $(SIGNOFF_RECORD),--record) $(if $(SIGNOFF_RELEASE),--release)
+
+.PHONY: signoff signoff-revision base-flow own-checks
+ifeq ($(SIGNOFF_BOTH),1)
+signoff:
+	@base=passed; final=passed; outline=passed; \
+	$(MAKE) --no-print-directory signoff-revision REVISION=base NUM_CORES=$(NUM_CORES) || base=FAILED; \
+	$(MAKE) --no-print-directory signoff-revision REVISION=final NUM_CORES=$(NUM_CORES) || final=FAILED; \
+	$(MAKE) --no-print-directory same-outline || outline=FAILED; \
+	for revision in base final; do \
+	  verdict=$$(tail -n 1 build/signoff/idu-$$revision.log 2> /dev/null || echo "no sign-off log"); \
+	  own=$$(grep -h '^own checks:' build/signoff/own-checks-$$revision.log 2> /dev/null | tail -n 1 || true); \
+	  echo "signoff: $$revision $$([ $$revision = base ] && echo $$base || echo $$final): $$verdict; $${own:-own checks: no log}; same outline and pins $$outline"; \
+	done; \
+	[ $$base = passed ] && [ $$final = passed ] && [ $$outline = passed ]
+else
+signoff: signoff-revision
+endif
 
 # The final revision's sign-off holds its pins and outline to the base's layout
-.PHONY: base-flow
 base-flow:
 	$(MAKE) flow REVISION=base NUM_CORES=$(NUM_CORES)
-SIGNOFF_RECORD ?=
 
-.PHONY: signoff own-checks
-signoff: $(if $(filter final,$(REVISION)),base-flow) flow
+signoff-revision: $(if $(filter final,$(REVISION)),base-flow) flow
+	@mkdir -p build/signoff
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_DEFINES) --out $(SIGNOFF_OUT) $(if $(SIGNOFF_RECORD),--record) || status=1; \
-	$(MAKE) own-checks REVISION=$(REVISION) NUM_CORES=$(NUM_CORES) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_DEFINES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff/idu-$(REVISION).log || status=1; \
+	$(MAKE) --no-print-directory own-checks REVISION=$(REVISION) NUM_CORES=$(NUM_CORES) 2>&1 | tee build/signoff/own-checks-$(REVISION).log || status=1; \
 	echo "signoff: $(REVISION) $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \
 	exit $$status
 
@@ -253,6 +278,15 @@ four-state-netlist:
 clock-report:
 	@cat $(BUILD)/final/reports/clock.rpt
 	@grep -q '^result: every limit met' $(BUILD)/final/reports/clock.rpt
+
+# Worst slack through the port registers of each interface, at SS on the routed layout
+PORT_SLACK_FROM ?= $(BUILD)/final
+.PHONY: port-slack
+port-slack:
+	@mkdir -p $(BUILD)/port-slack
+	@env STAGE=port-slack STAGE_IN=$(abspath $(PORT_SLACK_FROM)) STAGE_OUT=$(abspath $(BUILD)/port-slack) \
+	  NUM_CORES=$(NUM_CORES) $(PNR) flow/port_slack.tcl > $(BUILD)/port-slack/port-slack.log
+	@cat $(BUILD)/port-slack/port_slack.rpt
 
 # Both revisions in one outline with the same pins
 .PHONY: same-outline

@@ -199,8 +199,13 @@ registers kept as written, counted:
 The final revision is 0.5% larger than the base, far below the 110,000 cells that
 sign-off fits in one level, so ``LANES`` stays at 6. The planned size of 80,000 cells
 rested on a flop estimate of 12,400 and on a decoder and crossbar larger than the RTL
-needed. The planned size is corrected to 45,000 synthesized cells, and nothing is added
-to reach the old figure. The largest units are the fill unit (11,400 cells, most of it
+needed. The planned size is corrected to 45,000 synthesized cells for the base and
+45,400 for the final revision, and nothing is added to reach the old figures.
+
+The specification forecast about 8% more logic for the final drop, most of it in port
+assignment and crossbar legs. The drop added 242 cells (0.5%). The base crossbar
+already gives every port a leg from every lane, so that an A-type syllable on an M
+port needs no new leg, and the drop changes only the port assignment in D0. The largest units are the fill unit (11,400 cells, most of it
 the eight-entry write queue and its bank multiplexers), the crossbar (9,900) and the
 window queues (8,500, of which 3,692 flops).
 
@@ -221,7 +226,8 @@ load-return bus crosses west to east just below the bank rows.
    * - Core
      - 196.56 x 97.20 um, 360 rows of 0.27 um, 1.08 um margin
    * - Utilization
-     - 53.1% placed for the base, 53.4% for the final revision
+     - 53% placed for the base and about 53.5% for the final revision (corrected from
+       the forecast 57%), each held to 2 points by the floorplan check
    * - Macros
      - 32 in two rows at y = 58.32 and 71.28 um; four field groups west to east
        (syllable 0, 1, 2, template), each two rows of four banks
@@ -241,10 +247,10 @@ freeze. The placed base then holds 7,957 um2 of cells and 2,179 um2 of macros in
 19,106 um2, which is 53.1%. The clock tree, hold buffers and timing repair raise
 the routed design to about 57% of the core.
 
-The specification foresaw the final revision at about 57% placed, from 8% more logic.
-The final port rule added only 0.5% of cells, because the base crossbar already gives
-every port a leg from every lane, so the final revision places at 53.4% in the same
-outline.
+The specification foresaw the final revision at about 57% placed, from its forecast
+of 8% more logic. With the measured growth of 0.5% of cells, the plan for the final
+revision is corrected to about 53.5% placed in the same outline, and the floorplan
+check holds it to 51.5 to 55.5%.
 
 Pins
 ~~~~
@@ -280,6 +286,44 @@ cross the whole south edge, and the crossbar band overflowed in global route (26
 overflowed gcells in total against 62 with the pins interleaved by bit in the same
 floorplan), so the pins are interleaved by bit, as the architecture allowed before RTL
 freeze.
+
+Port registers
+~~~~~~~~~~~~~~
+
+Every input goes straight into a register and every output comes straight from one
+(interface specification, Ports), and chip integration budgets 430 ps, 520 ps, 475 ps
+and 380 ps outside the block on that basis. Inside the block a port path is then the
+register's setup or clock-to-output and the wire between pin and register, and only
+the wire depends on placement. A port register must stand within 20 um of its pin,
+measured from the centre of the pin to the centre of the register in x plus y:
+
+* The port's driver, ``BUFx2_ASAP7_75t_L`` at SS, adds 2.55 ps for each fF of load
+  (its delay table from 11.5 to 23 fF). A signal wire has 0.173 fF and 32 ohm for each
+  um (the platform's average over M2 to M7).
+* 20 um of wire add 3.5 fF, close to the 3 fF that the specification loads each output
+  pin with, and about 10 ps (8.8 ps of load and 1.1 ps of wire delay), which is 1% of
+  the cycle and a third of the clock uncertainty.
+* At 45 um, where the trial placement left the frame-update registers, the same wire
+  costs 26 ps, and longer wires take repeaters.
+
+Four kinds of port have no register beside the pin, by design: ``clk``, ``scan_en``
+(its own buffer tree to every scan flop), each ``iss_<p>_ready`` (the load enables of
+its port's output and skid registers), and the load-return bus, whose stages stand at
+one and two thirds of the width. The scan ports reach the ends of the chains, which
+run over the whole die and are timed in shift mode alone, at 10 ns. The 246 issue
+operation bits that the base revision ties low (``iss_m0_op`` to ``iss_m3_op``, and
+``iss_f0_op`` and ``iss_f1_op``, bits 81 to 41) have no register.
+
+The timing-driven placer draws a register toward the logic that it feeds or that feeds
+it. So after the first global placement the placement stage finds each port's register
+by query (through buffers and inverters only), places every one that stands more than
+15 um from its pin in the first free row slot at the pin, 1 um inside the core, holds
+them there and places the other cells again around them, so that their logic follows.
+A second pass pulls back the registers that this second placement moved too far, and
+legalization then moves them by a few rows at most. The 5 um between the move distance
+and the bound are for legalization and repair. The floorplan check measures every port
+register in the routed layout and fails an interface whose largest distance is over
+20 um.
 
 Power grid
 ~~~~~~~~~~

@@ -112,6 +112,20 @@ foreach pattern $load_return_stages {
 # Global placement
 global_placement -timing_driven -routability_driven -density $place_density
 
+# Pull the port registers that the placer drew inward back beside their pins and
+# place the rest again around them, so that their logic follows. Then measure again,
+# since the second placement moves registers that were near enough before, and pull
+# those too, for legalization alone.
+source [file join $flow_dir port_registers.tcl]
+set held [hold_port_registers 1]
+global_placement -incremental -timing_driven -routability_driven -density $place_density
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+foreach inst [hold_port_registers 2] {
+  $inst setPlacementStatus PLACED
+}
+
 # Stitch the chains by location. Each chain takes a strip of the die from west to
 # east, runs south along its west half and back north along its east half, so that
 # both of its ends lie near the scan pins at the north edge.

@@ -60,9 +60,21 @@ set tap_distance 25
 set place_density 0.60
 set scan_chains 16
 
-# The two load-return stages stand at one and two thirds of the width, in the band
+# Every port register stands within 20 um of its pin (plan, Port registers). A register
+# that global placement left farther than 15 um is placed 1 um inside the core at its
+# pin, which leaves 5 um for legalization and repair. The exempt ports have no register
+# beside the pin by design.
+set port_register_bound 20.0
+set port_register_move 15.0
+set port_register_depth 1.0
+set port_register_exempt {clk scan_en scan_in* scan_out* iss_*_ready load_return_in* load_return_out*}
+
+# The two load-return stages stand at one and two thirds of the width, in the band.
+# Each region is as wide as the band is tall: at 14.04 um, with the port registers
+# beside their pins, two gcells at the west region's east edge stayed one track over
+# after repair, and 21.6 um halved the band's overflow ahead of repair.
 set load_return_stages {u_load_return.stage_west* u_load_return.stage_east*}
-set load_return_region_width 14.04
+set load_return_region_width 21.6
 
 # Routing
 set signal_layers M2-M7

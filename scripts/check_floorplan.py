@@ -9,12 +9,16 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import layout_files
 import pending
+import port_registers
 import scan_chains
 
 # Targets of the plan
 ASPECT_RATIO = 2.0
 ASPECT_TOLERANCE = 0.01
-UTILIZATION_WINDOW = {"base": (51.0, 55.0), "final": (55.0, 59.0)}
+UTILIZATION_WINDOW = {"base": (51.0, 55.0), "final": (51.5, 55.5)}
+FROZEN_DIE_UM = (198.72, 99.36)
+FROZEN_ROWS = 360
+PORT_REGISTER_BOUND_UM = 20.0
 MACRO_COUNT = 32
 MACRO_MASTER = "fakeram_32x46"
 SCAN_CHAINS = 16
@@ -117,6 +121,10 @@ def check_die(design, check):
     ratio = width / height
     check.result("die", abs(ratio - ASPECT_RATIO) <= ASPECT_RATIO * ASPECT_TOLERANCE and width > height,
                  f"die {width:.3f} x {height:.3f} um, width:height {ratio:.4f}:1 (2:1 within 1%, long side east-west)")
+    rows = len({row["y"] + index * row["step_y"] for row in design.rows for index in range(row["count_y"])})
+    frozen = abs(width - FROZEN_DIE_UM[0]) < 0.001 and abs(height - FROZEN_DIE_UM[1]) < 0.001 and rows == FROZEN_ROWS
+    check.result("outline", frozen, f"outline {width:.2f} x {height:.2f} um with {rows} rows "
+                 f"(frozen at {FROZEN_DIE_UM[0]} x {FROZEN_DIE_UM[1]} um, {FROZEN_ROWS} rows)")
     return (x0, y0, x1, y1)
 
 
@@ -157,7 +165,7 @@ def check_utilization(design, library, rows, check):
     low, high = UTILIZATION_WINDOW[check.variant]
     check.result("utilization", low <= utilization <= high,
                  f"utilization {utilization:.1f}% of the {core_area:.0f} um2 core by {cell_area:.0f} um2 of cells "
-                 f"and {macro_area:.0f} um2 of macros (window {low:.0f} to {high:.0f}% for the {check.variant} revision)")
+                 f"and {macro_area:.0f} um2 of macros (window {low:g} to {high:g}% for the {check.variant} revision)")
     print(f"floorplan: note     standard cells fill {100.0 * cell_area / row_area:.1f}% of the "
           f"{row_area:.0f} um2 of rows")
     return core
@@ -439,6 +447,33 @@ def check_layers(design, library, settings, check):
                  + (": " + "; ".join(faults[:4]) if faults else ""))
 
 
+def check_port_registers(path, library, check):
+    design = layout_files.read_def(path)
+    rows = port_registers.measure(design, library)
+    for interface, entry in sorted(port_registers.largest_by_interface(rows).items()):
+        count = len(entry["ports"])
+        if interface in port_registers.NOT_MEASURED:
+            print(f"floorplan: note     {interface}: {count} ports without a register beside the pin, "
+                  f"{port_registers.NOT_MEASURED[interface]}")
+            continue
+        if interface in port_registers.OWN_RULE:
+            distance, port, _ = entry["largest"]
+            print(f"floorplan: note     {interface}: {count} ports, largest register distance {distance:.1f} um "
+                  f"at {port}, {port_registers.OWN_RULE[interface]}")
+            continue
+        unmeasured = sorted(note for note in entry["notes"] if note != "tied to a constant")
+        if entry["largest"] is None or unmeasured:
+            check.result(f"port-registers/{interface}", False,
+                         f"{interface}: {count} ports, {'; '.join(unmeasured) or 'no register found'}")
+            continue
+        distance, port, register = entry["largest"]
+        tied = sum(1 for row in rows if row[0] == interface and row[4] == "tied to a constant")
+        extra = f", {tied} outputs tied to a constant" if tied else ""
+        check.result(f"port-registers/{interface}", distance <= PORT_REGISTER_BOUND_UM,
+                     f"{interface}: {count} ports{extra}, largest register distance {distance:.1f} um at {port} "
+                     f"(at most {PORT_REGISTER_BOUND_UM:.0f} um, routed)")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Hold a placed DEF and the flow's settings to the floorplan and scan "
                                                  "targets of the plan.")
@@ -446,9 +481,10 @@ def main():
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--revision", default="base", choices=sorted(UTILIZATION_WINDOW))
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--routed", required=True, help="routed DEF, for the port register distances")
     arguments = parser.parse_args()
 
-    for path in (arguments.def_file, arguments.settings):
+    for path in (arguments.def_file, arguments.settings, arguments.routed):
         if not os.path.exists(path):
             print(f"floorplan: FAIL, no file {path}")
             return 1
@@ -476,6 +512,8 @@ def main():
         check_pins(design, settings, die, check)
     check_scan(design, library, check)
     check_layers(design, library, settings, check)
+    print(f"floorplan: reading {arguments.routed} for the port registers")
+    check_port_registers(arguments.routed, library, check)
 
     for row in rows:
         if row["key"].startswith(f"floorplan-{arguments.revision}/") and not row["used"]:
