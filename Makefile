@@ -293,6 +293,37 @@ port-slack:
 same-outline:
 	python3 scripts/same_outline.py build/final/idu.def build/revision-final/final/idu.def
 
+# Worst setup paths of each class at SS and worst hold paths at FF, timed again on the
+# sign-off command's own routed netlist, SDC, parasitics and Liberty views. SIGNOFF_OUT
+# names another sign-off folder.
+PATH_CLASSES_OUT := build/path-classes/$(REVISION)
+PATH_NETLIST = $(SIGNOFF_OUT)/layout/final.v
+
+.PHONY: path-classes
+path-classes:
+	@rm -rf $(PATH_CLASSES_OUT)
+	@mkdir -p $(PATH_CLASSES_OUT)
+	@echo "path-classes: timing $(SIGNOFF_OUT) at SS and FF, logs in $(PATH_CLASSES_OUT)"
+	@status=0; \
+	env CORNER=SS LIB_FILES="$(SLOW_LIB_FILES)" SIGNOFF_OUT=$(SIGNOFF_OUT) NETLIST=$(PATH_NETLIST) OUT_DIR=$(PATH_CLASSES_OUT) \
+	  sta -no_splash -exit flow/path_classes.tcl > $(PATH_CLASSES_OUT)/SS.log 2>&1 & slow=$$!; \
+	env CORNER=FF LIB_FILES="$(FAST_LIB_FILES)" SIGNOFF_OUT=$(SIGNOFF_OUT) NETLIST=$(PATH_NETLIST) OUT_DIR=$(PATH_CLASSES_OUT) \
+	  sta -no_splash -exit flow/path_classes.tcl > $(PATH_CLASSES_OUT)/FF.log 2>&1 & fast=$$!; \
+	wait $$slow || status=1; \
+	wait $$fast || status=1; \
+	grep -h -e '^path-classes' -e '^Error' $(PATH_CLASSES_OUT)/SS.log $(PATH_CLASSES_OUT)/FF.log || true; \
+	if [ $$status -ne 0 ]; then echo "path-classes: FAILED"; exit 1; fi
+	@python3 scripts/path_classes.py --revision $(REVISION) --signoff $(SIGNOFF_OUT) --paths $(PATH_CLASSES_OUT) \
+	  --macro $(basename $(notdir $(MACRO_LIB))) --out $(PATH_CLASSES_OUT)/paths.rst
+
+# Share of the routing tracks left in the crossbar and load-return bands after detailed
+# routing, and a picture of the routed track use. ROUTED_DEF names another layout.
+ROUTED_DEF ?= $(BUILD)/final/idu.def
+
+.PHONY: routing-margin
+routing-margin:
+	@python3 scripts/routing_margin.py --revision $(REVISION) --def $(ROUTED_DEF) --out build/routing-margin/$(REVISION)
+
 # Continuous integration: the README's test command
 .PHONY: ci
 ci:
