@@ -19,6 +19,11 @@ save_stage
 extract_parasitics -ext_model_file $extraction
 write_spef [file join $stage_out $design.spef]
 read_spef [file join $stage_out $design.spef]
+
+# Read the constraints again on the extracted wires, because the register that port
+# budgets count from is picked as the SDC is read, nearest the mean clock arrival
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
 report_corners final
 set misses [report_clock_tree [file join $report_dir clock.rpt]]
 foreach miss $misses {
