@@ -220,8 +220,8 @@ flow: final
 
 # Sign-off. Without REVISION, both revisions from synthesis to GDS (the base, then the
 # final revision from eco/final.patch in the same outline), the sign-off command and
-# the own checks of each, and the outline and pin comparison, with one verdict line
-# for each revision. With REVISION=base or REVISION=final, that revision alone.
+# the own checks of each, the outline and pin comparison and the hand-off views of
+# each, with one verdict line for each revision. With REVISION=base or REVISION=final, that revision alone.
 # SIGNOFF_RECORD=1 writes the run's figures to runs/signoff.csv, and SIGNOFF_RELEASE=1
 # adds the sign-off command's release bars.
 SIGNOFF_OUT := build/signoff/idu-$(REVISION)
@@ -239,9 +239,14 @@ signoff:
 	$(MAKE) --no-print-directory signoff-revision REVISION=final NUM_CORES=$(NUM_CORES) || final=FAILED; \
 	$(MAKE) --no-print-directory same-outline || outline=FAILED; \
 	for revision in base final; do \
+	  $(MAKE) --no-print-directory handoff REVISION=$$revision NUM_CORES=$(NUM_CORES) 2>&1 \
+	    | tee build/signoff/handoff-$$revision.log || eval $$revision=FAILED; \
+	done; \
+	for revision in base final; do \
 	  verdict=$$(tail -n 1 build/signoff/idu-$$revision.log 2> /dev/null || echo "no sign-off log"); \
 	  own=$$(grep -h '^own checks:' build/signoff/own-checks-$$revision.log 2> /dev/null | tail -n 1 || true); \
-	  echo "signoff: $$revision $$([ $$revision = base ] && echo $$base || echo $$final): $$verdict; $${own:-own checks: no log}; same outline and pins $$outline"; \
+	  views=$$(grep -h '^timing models: \(passed\|FAILED\)' build/signoff/handoff-$$revision.log 2> /dev/null | tail -n 1 || true); \
+	  echo "signoff: $$revision $$([ $$revision = base ] && echo $$base || echo $$final): $$verdict; $${own:-own checks: no log}; hand-off $${views:-views: no log}; same outline and pins $$outline"; \
 	done; \
 	[ $$base = passed ] && [ $$final = passed ] && [ $$outline = passed ]
 else
@@ -292,6 +297,38 @@ port-slack:
 .PHONY: same-outline
 same-outline:
 	python3 scripts/same_outline.py build/final/idu.def build/revision-final/final/idu.def
+
+# Hand-off views of both revisions, or of one with REVISION=, collected from the final
+# stage into handoff/<revision>/ beside the base's build folder and checked. BUILD may
+# name either revision's build folder, because the final revision's is revision-final
+# inside the base's.
+HANDOFF_ROOT := $(patsubst %/revision-final,%,$(BUILD))
+HANDOFF_OUT := $(HANDOFF_ROOT)/handoff/$(REVISION)
+HANDOFF_REVISIONS := $(if $(filter file,$(origin REVISION)),base final,$(REVISION))
+HANDOFF_SOURCES := $(addprefix $(BUILD)/final/,idu.odb idu.gds idu.lef idu.v idu.spef idu.sdc \
+  idu_slow.lib idu_typical.lib idu_fast.lib reports/idu_model.sdc)
+STA ?= sta
+
+.PHONY: handoff handoff-revision
+handoff:
+	@failed=""; \
+	for revision in $(HANDOFF_REVISIONS); do \
+	  build=$(HANDOFF_ROOT); [ $$revision = base ] || build=$$build/revision-final; \
+	  $(MAKE) --no-print-directory handoff-revision REVISION=$$revision BUILD=$$build NUM_CORES=$(NUM_CORES) \
+	    || failed="$$failed $$revision"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "handoff: FAILED:$$failed"; exit 1; fi; \
+	echo "handoff: views of $(HANDOFF_REVISIONS) in $(HANDOFF_ROOT)/handoff"
+
+handoff-revision:
+	@for file in $(HANDOFF_SOURCES); do \
+	  if [ ! -s $$file ]; then echo "handoff: $$file is missing, run make flow REVISION=$(REVISION) first"; exit 1; fi; \
+	done
+	$(call run_stage,handoff-sdc,flow/handoff_sdc.tcl $(FLOW_SHARED) $(SDC_FILES) $(LAYOUT_KIT) $(BUILD)/final/idu.odb,env STAGE=handoff-sdc STAGE_IN=$(abspath $(BUILD)/final) STAGE_OUT=$(abspath $(BUILD)/handoff-sdc) HANDOFF_MODE=shift HANDOFF_SDC=$(SHIFT_SDC) NUM_CORES=$(NUM_CORES) $(PNR) flow/handoff_sdc.tcl,$(BUILD)/handoff-sdc/idu_shift.sdc,$(PNR_VERSION))
+	@python3 scripts/handoff_views.py collect --revision $(REVISION) --build $(BUILD) --out $(HANDOFF_OUT)
+	@python3 scripts/handoff_views.py check --revision $(REVISION) $(HANDOFF_OUT)
+	@python3 scripts/check_timing_models.py --revision $(REVISION) --views $(HANDOFF_OUT) \
+	  --out $(BUILD)/handoff-check --sta "$(STA)" --threads $(NUM_CORES)
 
 # Worst setup paths of each class at SS and worst hold paths at FF, timed again on the
 # sign-off command's own routed netlist, SDC, parasitics and Liberty views. SIGNOFF_OUT

@@ -9,33 +9,180 @@ revisions. You build every view from a checkout with ``make flow`` (base) or
 Views
 -----
 
+``make handoff`` collects the views of both revisions from the final stage into
+``build/handoff/base/`` and ``build/handoff/final/`` and checks them, and
+``make handoff REVISION=final`` does one revision. The target reads what ``make flow``
+wrote and stops if a file of the final stage is missing. It writes only the shift-mode
+constraints itself. ``BUILD=<folder>`` points it at another build folder, inside which
+the final revision's build is ``revision-final``. Each folder holds the files below and
+``manifest.csv``, which gives every file's revision, corner, mode, size, SHA-256 and how
+it was made.
+
 .. list-table::
    :header-rows: 1
 
-   * - File (``build/final/``)
-     - Content
+   * - File
+     - Corner
+     - Mode
+     - Made by
+     - Checked by
    * - ``idu.gds``
-     - Layout with the kit's cell layouts, macros as empty cells
-   * - ``idu.def``
-     - Placed and routed database as DEF, written before extraction
+     - all
+     - all
+     - ``flow/final.tcl``: the routed DEF streamed with the kit's cell layouts
+     - sign-off DRC and LVS, which read the same file in ``build/final``
    * - ``idu.lef``
-     - Abstract of the block, occupied layers bloated
-   * - ``idu_slow.lib``, ``idu_fast.lib``, ``idu_typical.lib``
-     - Timing models, one corner per session
+     - all
+     - all
+     - ``flow/final.tcl``: abstract of the routed block, occupied layers bloated
+     - presence only
    * - ``idu.v``
-     - Netlist without taps, fill and decap cells
+     - all
+     - all
+     - ``flow/final.tcl``: netlist without taps, fill and decap cells
+     - ``make equivalence``, ``make scan-shift`` and ``make four-state-netlist``, which
+       read the same file, and the model check
    * - ``idu.spef``
-     - Parasitics extracted from the routed layout
-   * - ``idu.sdc``
-     - Functional constraints as the block was timed
+     - SS, TT, FF
+     - all
+     - ``flow/final.tcl``: one extraction with the kit's ``rcx_patterns.rules``
+     - the model check, which times the block with it
+   * - ``idu_slow.lib``, ``idu_typical.lib``, ``idu_fast.lib``
+     - SS, TT, FF
+     - func
+     - ``flow/timing_model.tcl``: one session for each corner, with that corner's
+       libraries alone
+     - the model check
+   * - ``idu_func.sdc``
+     - all
+     - func
+     - ``flow/final.tcl``: ``constraints/idu_func.sdc`` written out by the timer
+     - presence only
+   * - ``idu_shift.sdc``
+     - all
+     - shift
+     - ``flow/handoff_sdc.tcl``: ``constraints/idu_shift.sdc`` written out by the timer,
+       loaded as for ``idu_func.sdc``
+     - presence only
+   * - ``idu_func_model.sdc``
+     - all
+     - func
+     - ``flow/final.tcl``: ``idu_func.sdc`` without its ``set_driving_cell`` lines
+     - the model check
 
-The ASAP7 kit has no layout of ``fakeram_32x46``, so the 32 macros stand in the GDS as
-empty cells at their placed origins and orientations. You must merge the memory
-layout at chip level. Every figure that rests on the macro's typical-only Liberty
-view (its timing, its power and the IR drop) is an estimate.
+Every file is checked to be present, not empty and of its kind by its first bytes, and
+to match its row of the manifest (``scripts/handoff_views.py``). The routed DEF stays in
+``build/final/idu.def`` and is not part of the hand-off.
 
-The timing models were written from constraints without ``set_driving_cell``, because
-the model would otherwise count the clock port's driver into every arc.
+The kit's extraction rules hold a single process corner, so one SPEF serves all three
+corners, which differ in their cell libraries alone.
+
+The constraints are written out by the timer, so that they stand alone. The files in
+``constraints/`` source a procedure of the sign-off tools that you will not have. Port
+budgets count from the clock pin of one named register (``-reference_pin``), the one
+nearest the mean register arrival at every corner. The final stage reads the
+constraints again after the extracted parasitics, so that this register is picked on
+the routed clock tree.
+
+Timing models
+~~~~~~~~~~~~~
+
+The models were written from ``idu_func_model.sdc``, so they hold the functional mode
+with ``scan_en`` low. There is no model of the shift mode. Each model gives setup and
+hold at the inputs and clock-to-output at the outputs against ``clk``, as tables over the
+clock's slew, the pin's slew and the output load. Take note of these conventions when you
+read them:
+
+- The load axis counts the pin's own capacitance (the block's port net), which OpenSTA
+  adds to your load.
+- Late clock-to-output stands in the plain timing groups, and early clock-to-output in
+  the groups with an ``sdf_cond``.
+- Clock-to-output carries no derate, so your ``set_timing_derate`` applies to it as it
+  does to a cell. Setup and hold already contain the block's 5% derate.
+- No figure contains the clock uncertainty, which your constraints add.
+
+``scripts/check_timing_models.py`` (run by ``make handoff``) compares each model with
+the block's own timing at the same corner. For up to eight ports of each interface (fill
+inputs and fill ready, frame inputs, issue ready, issue valid, issue operations,
+response, load return in and out), chosen as the largest and smallest figures and the
+rest spread over the interface, it times the routed netlist with ``idu.spef`` in
+OpenSTA, one corner per session, and compares setup and hold at the inputs and late and
+early clock-to-output at the outputs, for rising and falling data. It does so at two
+points of the tables: ideal edges with no load beyond the pin's own, and 40 ps edges on
+the clock and the inputs with the next load point. Every difference must stay within
+2 ps, which keeps a model's error under a quarter of the 8 ps hold uncertainty, or be
+pessimistic, as below. The
+report is ``handoff-check/model_check.rpt`` in the revision's build folder.
+
+A pessimistic figure (more setup or hold than the block needs, a later late or an
+earlier early output) hides no violation at the chip, so it is reported and allowed up
+to 20 ps, 2% of the cycle. Every other difference fails the check. On the layouts of
+commit 38af26c both revisions pass, and only issue ready is pessimistic:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Corner
+     - Figures compared
+     - Largest difference, issue ready hold excluded (ps)
+     - Issue ready hold, model minus block (ps)
+   * - base
+     - SS
+     - 544
+     - 0.50
+     - +14.1
+   * - base
+     - TT
+     - 544
+     - 0.52
+     - +10.0
+   * - base
+     - FF
+     - 544
+     - 0.40
+     - +7.8
+   * - final
+     - SS
+     - 544
+     - 0.53
+     - +14.1
+   * - final
+     - TT
+     - 544
+     - 0.38
+     - +10.1
+   * - final
+     - FF
+     - 544
+     - 0.42
+     - +7.9
+
+At issue ready the models ask for more hold than the block needs at some of the eight
+sampled ports. The router's timer, which writes the models, takes a shorter delay from
+``B1`` to ``Y`` falling through ``OA331x1_ASAP7_75t_L`` than any of the cell's
+conditional arcs gives (16.7 against 30.0 ps on the path from ``iss_f1_ready`` in the
+base at SS, on the layout before the port registers were moved), while OpenSTA uses
+those arcs. The models' hold at those ports can cost the chip hold buffers on the
+ready wires, but it hides no violation.
+
+The check was seen to fail on a bad model: with the rising hold table of
+``fill_bundle0[0]`` in the base's SS model scaled by 0.9, it reported that pin 20 ps
+optimistic at both points, in addition to the issue ready faults above.
+
+What was not checked
+~~~~~~~~~~~~~~~~~~~~
+
+- The kit has no layout of ``fakeram_32x46``, so the 32 macros stand in the GDS as empty
+  cells at their placed origins and orientations, black boxes. You must merge the memory
+  layout at chip level, and DRC and LVS of the block did not see inside the macros.
+- The macro has only a typical Liberty view, which the constraints derate by 10% at
+  every corner. Every timing figure through a macro pin, in the block and in its models,
+  is an estimate, and so are its power and the IR drop.
+- The models were compared for a sample of 68 ports at two points of their tables, and
+  their clock latency, minimum period and pulse width groups were not compared.
+- The abstract LEF and the two mode constraints were checked for presence only. The
+  LEF's pins were not compared with the DEF.
 
 Outline and pins
 ----------------
@@ -56,7 +203,7 @@ Clock
 ``clk`` enters at the north edge, in the centre. Port budgets count from the mean
 clock arrival at the registers, so you align the block's clock pin so that this mean
 lands where the neighbouring units expect their edge. Figures of the base at commit
-7357e7f (``build/final/reports/clock.rpt``):
+38af26c (``build/final/reports/clock.rpt``), the final revision's in parentheses:
 
 .. list-table::
    :header-rows: 1
@@ -66,17 +213,17 @@ lands where the neighbouring units expect their edge. Figures of the base at com
      - Register skew (ps)
      - Macros ahead of the registers (ps)
    * - SS
-     - 275.0
-     - 25.8
-     - 108.3
+     - 265.4 (277.5)
+     - 25.7 (25.7)
+     - 99.9 (109.7)
    * - FF
-     - 163.8
-     - 21.6
-     - 59.0
+     - 159.5 (165.6)
+     - 19.8 (20.4)
+     - 55.4 (60.0)
    * - TT
-     - 204.0
-     - 21.8
-     - 77.0
+     - 197.8 (206.3)
+     - 19.6 (21.2)
+     - 71.7 (78.3)
 
 The macros hang on a clock branch of their own and are clocked at least 45 ps ahead of
 the registers at FF, which gives their inputs the hold time that the macro's view
