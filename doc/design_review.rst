@@ -117,7 +117,8 @@ First review
      - The first load-return stage stood about 70 um from its pin.
      - minor
      - The register-at-pin rule names its two exceptions.
-     - Port timing of ``load_return_*``
+     - Port timing of ``load_return_*``, and the floorplan check's distance of every
+       port register from its pin (``runs/port-registers.rst``)
    * - R18
      - Two sign-off runs at full size do not fit in memory side by side.
      - minor

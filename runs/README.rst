@@ -110,5 +110,68 @@ decided something stands beside this table.
      - 10,193
      - ``signoff.rst``
 
+   * - 38af26c with the registers moved alone
+     - base
+     - placement
+     - -153.9
+     - -1,692
+     - not read
+     - not routed
+     - not routed
+     - 10,157
+     - ``port-registers.rst``
+   * - 38af26c with 14.04 um stage regions
+     - base
+     - route stage, global route
+     - +17.7 (repaired)
+     - 0
+     - +5.0
+     - 1
+     - not routed
+     - 10,157
+     - ``port-registers.rst``
+   * - 38af26c with 14.04 um stage regions
+     - final
+     - route stage, global route
+     - +11.6 (repaired)
+     - 0
+     - +3.1
+     - 2
+     - not routed
+     - 10,218
+     - ``port-registers.rst``
+   * - 38af26c with 14.04 um regions, 5% reserve
+     - base
+     - GDS
+     - +39.8
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 10,157
+     - ``port-registers.rst``
+   * - 38af26c
+     - base
+     - sign-off, SIGNOFF PASS
+     - +56.8
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 10,165
+     - ``signoff.rst``
+   * - 38af26c
+     - final
+     - sign-off, SIGNOFF PASS
+     - +20.4
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 10,218
+     - ``signoff.rst``
+
 The area column is taken at placement. The clock tree, hold buffers and repair raise
-the routed base to 10,863 um2 (57% of the core) at commit 7357e7f.
+the routed base to 10,863 um2 (57% of the core) at commit 7357e7f. Slack in the
+sign-off rows is the sign-off command's, and the flow's routed figures for commit
+38af26c are +51.3 ps (base) and +14.3 ps (final).
