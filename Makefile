@@ -204,6 +204,13 @@ final-rtl:
 model-test:
 	python3 -m unittest discover -s model -p 'test_*.py'
 
+# Proofs that mutants of tests/formal/mutants.json change no output from reset on,
+# in both revisions: every survivor, or the mutants named in MUTANTS
+MUTANTS ?=
+.PHONY: mutant-proof
+mutant-proof:
+	python3 scripts/mutant_proof.py --out $(BUILD)/mutant-proof $(addprefix --mutant ,$(MUTANTS))
+
 cases:
 	python3 model/gen_cases.py
 

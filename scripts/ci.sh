@@ -53,6 +53,17 @@ step function-base signoff_step build/ci/function-base --only lock,design,bench,
 step final-rtl make final-rtl REVISION=final
 step function-final signoff_step build/ci/function-final $FINAL --only design,bench,coverage
 
+# The survivor's proof, and the proof failing on a mutant that the testbench catches
+step mutant-proof make mutant-proof
+mutant_proof_fails() {
+  local log=build/ci/mutant-proof-fails.log
+  make mutant-proof MUTANTS=dispersal-thread2-position3 BUILD=build/ci/mutant-bad > "$log" 2>&1
+  local status=$?
+  grep '^mutant-proof' "$log"
+  [ "$status" -ne 0 ] && [ "$(grep -c 'search found a trace' "$log")" -eq 2 ]
+}
+step mutant-proof-fails mutant_proof_fails
+
 # The base at full size through detailed routing, GDS and the hand-off views
 step flow-base make flow NUM_CORES="$CORES"
 step reports-base make check-reports NUM_CORES="$CORES"
