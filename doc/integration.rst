@@ -35,7 +35,7 @@ it was made.
      - all
      - all
      - ``flow/final.tcl``: abstract of the routed block, occupied layers bloated
-     - presence only
+     - the abstract check, against the routed DEF
    * - ``idu.v``
      - all
      - all
@@ -57,22 +57,39 @@ it was made.
      - all
      - func
      - ``flow/final.tcl``: ``constraints/idu_func.sdc`` written out by the timer
-     - presence only
+     - the constraint check
    * - ``idu_shift.sdc``
      - all
      - shift
      - ``flow/handoff_sdc.tcl``: ``constraints/idu_shift.sdc`` written out by the timer,
        loaded as for ``idu_func.sdc``
-     - presence only
+     - the constraint check
    * - ``idu_func_model.sdc``
      - all
      - func
      - ``flow/final.tcl``: ``idu_func.sdc`` without its ``set_driving_cell`` lines
-     - the model check
+     - the model check and the constraint check
 
 Every file is checked to be present, not empty and of its kind by its first bytes, and
 to match its row of the manifest (``scripts/handoff_views.py``). The routed DEF stays in
-``build/final/idu.def`` and is not part of the hand-off.
+``build/final/idu.def`` and is not part of the hand-off. The same step runs two more
+checks (``scripts/handoff_checks.py``):
+
+- The abstract check reads ``idu.lef`` against the routed DEF of its revision. The
+  macro's ``SIZE`` must equal the die, and the LEF must hold exactly the DEF's pins,
+  each with the same direction, use, layers and rectangles once the LEF's microns are
+  counted from the die's lower left. Every obstruction must lie inside the outline on a
+  layer of the kit's technology LEF, and none on a routing layer above the highest one
+  that the block uses. On each layer, the obstructions must cover the end points of all
+  of the DEF's wires and vias.
+- The constraint check reads each of the three SDC files in an OpenSTA session of its
+  own, on ``idu.v`` with the SS libraries. It fails on any error in the session and on
+  any warning while the SDC is read, such as ``port 'x' not found``, so every command
+  must find every object that it names.
+
+Both checks were seen to fail on bad inputs. With one pin of the base's LEF moved by
+0.144 um or renamed, the abstract check named that pin, and with one port misspelt in
+``idu_func.sdc``, the constraint check gave OpenSTA's warning for that line.
 
 The kit's extraction rules hold a single process corner, so one SPEF serves all three
 corners, which differ in their cell libraries alone.
@@ -181,8 +198,10 @@ What was not checked
   is an estimate, and so are its power and the IR drop.
 - The models were compared for a sample of 68 ports at two points of their tables, and
   their clock latency, minimum period and pulse width groups were not compared.
-- The abstract LEF and the two mode constraints were checked for presence only. The
-  LEF's pins were not compared with the DEF.
+- The abstract was compared with the DEF, but no chip-level floorplan or router has read
+  it. Its obstructions cover the whole outline on every layer that the block uses, the
+  pins' own layers included, so the router's access to the pins was not tried.
+- The constraint check shows that every object exists, not that the values are right.
 
 Outline and pins
 ----------------

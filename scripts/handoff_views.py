@@ -8,6 +8,10 @@ import os
 import shutil
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import handoff_checks
+import layout_files
+
 MANIFEST = "manifest.csv"
 COLUMNS = ["file", "revision", "corner", "mode", "size", "sha256", "made"]
 
@@ -135,12 +139,38 @@ def check(arguments):
     if extra or len(rows) != len(listed):
         faults.append(f"{MANIFEST} lists unknown or repeated files: {' '.join(extra)}")
 
-    for fault in faults:
+    # Abstract against the routed DEF
+    lef = os.path.join(arguments.folder, "idu.lef")
+    routed = os.path.join(arguments.build, "final", "idu.def")
+    if os.path.isfile(lef):
+        found, summary = handoff_checks.check_abstract(lef, routed, layout_files.kit_lefs()[0])
+        faults += [f"idu.lef: {fault}" for fault in found]
+        if not found:
+            print(f"handoff views: pass  idu.lef against {routed}: {summary}")
+
+    # Each mode's constraints against the netlist at SS
+    netlist = os.path.join(arguments.folder, "idu.v")
+    constraints = [os.path.join(arguments.folder, view.name) for view in VIEWS if view.name.endswith(".sdc")]
+    libraries = os.environ.get("SLOW_LIB_FILES", "").split()
+    if not libraries:
+        faults.append("SLOW_LIB_FILES is not set, so the constraints were not read")
+    elif os.path.isfile(netlist) and all(os.path.isfile(path) for path in constraints):
+        found = handoff_checks.check_constraints(constraints, netlist, libraries, arguments.sta)
+        for path, messages in found.items():
+            name = os.path.basename(path)
+            faults += [f"{name}: {message}" for message in messages]
+            if not messages:
+                print(f"handoff views: pass  {name:20} read on idu.v at SS with no warning or error")
+
+    for fault in faults[:handoff_checks.SHOWN]:
         print(f"handoff views: FAIL  {fault}")
+    if len(faults) > handoff_checks.SHOWN:
+        print(f"handoff views: FAIL  and {len(faults) - handoff_checks.SHOWN} more")
     if faults:
-        print(f"handoff views: FAILED, {len(faults)} faults in {arguments.folder}")
+        print(f"handoff views: FAILED, {len(faults)} fault{'' if len(faults) == 1 else 's'} in {arguments.folder}")
         return 1
-    print(f"handoff views: passed, {len(VIEWS)} views of {arguments.revision} and their {MANIFEST}")
+    print(f"handoff views: passed, {len(VIEWS)} views of {arguments.revision} and their {MANIFEST}, the abstract "
+          f"against the routed DEF and {len(constraints)} constraint files against the netlist")
     return 0
 
 
@@ -154,8 +184,14 @@ def main():
     collecting.add_argument("--out", required=True)
     checking = commands.add_parser("check")
     checking.add_argument("--revision", required=True)
+    checking.add_argument("--build", help="build folder of the revision (default: beside the hand-off folder, "
+                                          "as make handoff places it)")
+    checking.add_argument("--sta", default="sta")
     checking.add_argument("folder")
     arguments = parser.parse_args()
+    if arguments.command == "check" and arguments.build is None:
+        root = os.path.dirname(os.path.dirname(os.path.normpath(arguments.folder)))
+        arguments.build = root if arguments.revision == "base" else os.path.join(root, f"revision-{arguments.revision}")
     return collect(arguments) if arguments.command == "collect" else check(arguments)
 
 
