@@ -12,9 +12,10 @@ that ends with rising edge c. A value "in cycle c" is the value a register prese
 during that period, so a register loaded at the end of cycle c shows its new value in
 cycle c+1. A port transfer happens in a cycle in which both valid and ready are high.
 
-Two revisions exist. They differ only in port assignment of A-type syllables
-(`Port assignment`_) and in the revision byte of the ``ID`` register. Everything else
-in this document holds for both.
+Three revisions exist: the base, the final and eco1, which is the final revision with
+a metal-only change. They differ only in port assignment of A-type syllables
+(`Port assignment`_), in bit 4 of ``CTRL`` and in the revision byte of the ``ID``
+register. Everything else in this document holds for all three.
 
 Ports
 -----
@@ -439,8 +440,17 @@ B2.
 * Base revision: an A syllable takes the lowest free I port. It never takes an M port.
 * Final revision: an A syllable takes the lowest free I port. If both I ports are
   already taken in this group, it takes the lowest free M port instead.
+* Eco1 revision: as the final revision while ``CTRL`` bit 4 is 1 in the cycle of
+  dispersal (D0), and as the base revision while it is 0. Bit 4 resets to 0.
 
 A syllable that finds no port ends the group before itself.
+
+In eco1 the rule is chosen in D0 from the bit's value in that cycle, and never from
+when the bundle was filled or read into the window. A ``CTRL`` write performed in cycle
+a+1 takes effect at the end of that cycle, so the group dispersed in cycle a+2 is the
+first that is split by the new rule, whatever the buffer and the window hold. A group
+dispersed in cycle a+1 or earlier keeps the ports it was given. After any reset eco1
+assigns ports as the base until a write sets bit 4.
 
 Exception bundles
 ~~~~~~~~~~~~~~~~~
@@ -711,11 +721,12 @@ cycle, in cycle a+2. Reads are answered in order, one a cycle, and never dropped
    * - 00
      - ``ID``
      - read
-     - 0x49445501 in the base revision, 0x49445502 in the final
+     - 0x49445501 in the base revision, 0x49445502 in the final, 0x49445503 in eco1
    * - 01
      - ``CTRL``
      - read, write
-     - Bits 3:0 thread enable, reset 0xF
+     - Bits 3:0 thread enable, reset 0xF. Bit 4 A-type on M ports enabled, reset 0,
+       in eco1 only (the base and final revisions read 0 and ignore the write)
    * - 02
      - ``INJECT``
      - read, write
