@@ -28,7 +28,9 @@ CONFIG_ADDRESSES = {
     "FRAME0": 0x10, "FRAME1": 0x11, "FRAME2": 0x12, "FRAME3": 0x13,
     "ROTATION0": 0x14, "ROTATION1": 0x15, "ROTATION2": 0x16, "ROTATION3": 0x17,
 }
-ID_VALUES = {"base": 0x49445501, "final": 0x49445502}
+ID_VALUES = {"base": 0x49445501, "final": 0x49445502, "eco1": 0x49445503}
+REVISIONS = tuple(ID_VALUES)
+CTRL_A_ON_M = 0x10
 MASK32 = 0xFFFFFFFF
 
 # Template table: slot unit types and the slots followed by a stop
@@ -322,8 +324,8 @@ class Group:
 # Group formation and port assignment
 
 class PortState:
-    def __init__(self, revision):
-        self.revision = revision
+    def __init__(self, rule):
+        self.rule = rule
         self.taken = set()
 
     def lowest_free(self, ports):
@@ -339,7 +341,7 @@ class PortState:
             port = self.lowest_free(I_PORTS)
         elif op_class == CLASS_A:
             port = self.lowest_free(I_PORTS)
-            if port is None and self.revision == "final":
+            if port is None and self.rule == "final":
                 port = self.lowest_free(M_PORTS)
         elif op_class == CLASS_F:
             port = self.lowest_free(F_PORTS)
@@ -364,8 +366,9 @@ class DispersalResult:
         self.placements = []   # (bundle index, slot, class, port)
 
 
-def form_group(window, start, revision):
-    """Stop scan and port assignment of one D0 cycle on a window of one or two bundles."""
+def form_group(window, start, rule):
+    """Stop scan and port assignment of one D0 cycle on a window of one or two bundles,
+    under the port rule of the base or the final revision."""
     result = DispersalResult()
     first_bundle = window[0]
 
@@ -382,7 +385,7 @@ def form_group(window, start, revision):
         result.exception = True
         return result
 
-    ports = PortState(revision)
+    ports = PortState(rule)
     last_position = 3 * len(window) - 1
     position = start
     end = start - 1
@@ -440,8 +443,9 @@ def form_group(window, start, revision):
 
 class IduModel:
     def __init__(self, revision="base"):
-        assert revision in ("base", "final")
+        assert revision in REVISIONS
         self.revision = revision
+        self.ctrl_mask = 0x1F if revision == "eco1" else 0xF
         self.cycle = 0
 
         # Power-up: nothing is known until the reset has acted
@@ -517,6 +521,13 @@ class IduModel:
         }
 
     # Configuration registers
+
+    def port_rule(self):
+        """Port rule of this cycle's D0. Eco1 reads CTRL bit 4 as it stands in that
+        cycle, so a write takes effect from the next dispersal on."""
+        if self.revision == "eco1":
+            return "final" if self.ctrl & CTRL_A_ON_M else "base"
+        return self.revision
 
     def read_register(self, address):
         if address == 0x00:
@@ -733,7 +744,9 @@ class IduModel:
             if (thread is not None and thread != flush_thread and not self.waiting[thread]
                     and window_count[thread] >= 1):
                 window = self.window[thread][:2]
-                dispersal = (thread, form_group(window, self.start[thread], self.revision))
+                rule = self.port_rule()
+                dispersal = (thread, form_group(window, self.start[thread], rule))
+                self.events["port_rule"] = rule
                 bundles_done[thread] = dispersal[1].done
                 split_event = int(dispersal[1].split)
             elif thread is not None:
@@ -869,7 +882,7 @@ class IduModel:
         collisions = []
         for address, data in register_writes.items():
             if address == 0x01:
-                self.ctrl = data & 0xF
+                self.ctrl = data & self.ctrl_mask
             elif address == 0x02:
                 if inject_used:
                     collisions.append(address)

@@ -374,6 +374,87 @@ class PortLevel(unittest.TestCase):
         self.assertEqual(responses, [0x49445502, 0x12345678])
 
 
+def config_inputs(address, write=False, data=0, thread=0):
+    inputs = idle_inputs()
+    inputs.update({"fill_valid": 1, "fill_config": 1, "fill_thread0": thread,
+                   "fill_bundle0": address | int(write) << 8 | data << 32})
+    return inputs
+
+
+class Eco1(unittest.TestCase):
+    def ready_model(self, revision="eco1"):
+        model = IduModel(revision)
+        for _ in range(3):
+            model.step({"rst_n": 0, "iss_ready": [1] * 11})
+        model.step(idle_inputs())
+        model.step(idle_inputs())
+        return model
+
+    def answers(self, model, sequence):
+        responses = []
+        for inputs in sequence + [idle_inputs(), idle_inputs()]:
+            out = model.step(inputs)
+            if out["resp_valid"]:
+                responses.append(out["resp_data"])
+        return responses
+
+    def test_id_and_ctrl(self):
+        # Bit 4 reads back in eco1 alone, and every reset clears it
+        sequence = [config_inputs(0x00), config_inputs(0x01), config_inputs(0x01, True, 0xFFFFFFFF),
+                    config_inputs(0x01), config_inputs(0x01, True, 0xFFFFFFEF), config_inputs(0x01)]
+        model = self.ready_model("eco1")
+        self.assertEqual(self.answers(model, sequence), [0x49445503, 0x0F, 0x1F, 0x0F])
+        self.assertEqual(self.answers(model, [config_inputs(0x01, True, 0x1F)]), [])
+        for _ in range(2):
+            model.step({"rst_n": 0, "iss_ready": [1] * 11})
+        for _ in range(2):
+            model.step(idle_inputs())
+        self.assertEqual(self.answers(model, [config_inputs(0x01)]), [0x0F])
+        final = self.ready_model("final")
+        self.assertEqual(self.answers(final, sequence), [0x49445502, 0x0F, 0x0F, 0x0F])
+
+    def test_rule_chosen_in_d0(self):
+        # Thread 0 holds MII bundles of three adds. A CTRL write that transfers in cycle
+        # a is performed in a+1; the group of a+1 keeps the base rule, the group of a+2
+        # takes an M port.
+        for transfer in range(9, 18):
+            model = self.ready_model("eco1")
+            rules = {}
+            for cycle in range(5, 30):
+                if cycle == transfer:
+                    inputs = config_inputs(0x01, True, 0x1F, thread=1)
+                elif cycle < 9:
+                    inputs = bundle_inputs(0, make_bundle(0x00, [ADD, ADD, ADD]))
+                    inputs.update({"fill_valid": 3, "fill_thread1": 0, "fill_bundle1": make_bundle(0x00, [ADD, CMP, ADD])})
+                else:
+                    inputs = idle_inputs()
+                model.step(inputs)
+                if "dispersed" in model.events:
+                    ports = {port for _, _, _, port in model.events["placements"]}
+                    rules[cycle] = (model.events["port_rule"], bool(ports & {0, 1, 2, 3}))
+            self.assertIn(transfer + 1, rules)
+            self.assertIn(transfer + 2, rules)
+            for cycle, (rule, on_m) in rules.items():
+                self.assertEqual(rule, "final" if cycle >= transfer + 2 else "base", (transfer, cycle))
+                self.assertEqual(on_m, cycle >= transfer + 2, (transfer, cycle))
+
+    def test_equal_to_base_and_final(self):
+        # Random traffic: eco1 gives the base's outputs with bit 4 at 0, and the final's
+        # once a write has set it ahead of the first bundle
+        import gen_cases
+        for write in (False, True):
+            bench = gen_cases.Bench("eco1", "eco1", 11)
+            bench.follow("final" if write else "base")
+            if write:
+                bench.fetch.config_queue.append((None, gen_cases.packet(0x01, True, 0x1F)))
+            OutputInvariants.run_random(None, bench, gen_cases)
+            groups = bench.events("placements")
+            on_m = [cycle for cycle, placements in groups
+                    if any(op_class == CLASS_A and port < 4 for _, _, op_class, port in placements)]
+            self.assertGreater(len(groups), 300)
+            self.assertEqual(bool(on_m), write)
+
+
 class OutputInvariants(unittest.TestCase):
     def test_random_traffic(self):
         # Valid never falls without a transfer outside reset, a group loads in one

@@ -14,6 +14,7 @@ module idu_tb;
   localparam int SHOWN_LIMIT = 40;
   localparam int CASE_LIMIT = 2000000;
   localparam int WATCHDOG_MARGIN = 1000;
+  localparam int WINDOW_LIMIT = 4;
 
   // Expected outputs in the cycle word
   localparam int EXP_CHECK = 338;
@@ -102,6 +103,12 @@ module idu_tb;
   int unjudged;
   int measure_cycles;
   int measure_bundles;
+  int window_count;
+  int window_cycles [WINDOW_LIMIT];
+  int window_bundles [WINDOW_LIMIT];
+  bit window_a_on_m [WINDOW_LIMIT];
+  bit measuring;
+  bit a_on_m_written;
 
   idu dut (
     .clk(clk),
@@ -428,6 +435,20 @@ module idu_tb;
     if (trace)
       trace_cycle(word);
 
+    // Open a new measure window where the measure mark rises
+    if (word[EXP_MEASURE] && !measuring) begin
+      if (window_count == WINDOW_LIMIT) begin
+        $display("CASE ERROR cycle %0d opens more than %0d measure windows", cycle, WINDOW_LIMIT);
+        case_errors++;
+      end else begin
+        window_cycles[window_count] = 0;
+        window_bundles[window_count] = 0;
+        window_a_on_m[window_count] = a_on_m_written;
+        window_count++;
+      end
+    end
+    measuring = word[EXP_MEASURE];
+
     // Let a valid fall without a transfer only where rst_n was low two cycles before,
     // because the output valids clear from the reset entry register.
     reset_two_back = (cycle >= 2) && (cycle_words[cycle - 2][0] == 1'b0);
@@ -501,8 +522,10 @@ module idu_tb;
             report($sformatf("port %s transfers record %0d a second time", port_name(port), current_record[port]));
           record_done[port] = 1;
           transfers++;
-          if (word[EXP_MEASURE] && ends_bundle(iss_op[port]))
+          if (word[EXP_MEASURE] && ends_bundle(iss_op[port])) begin
             measure_bundles++;
+            window_bundles[window_count - 1]++;
+          end
         end else if (current_record[port] >= 0 && !record_done[port] && iss_valid[port] !== 1'b1 && reset_two_back) begin
           record_done[port] = 1;
           dropped_by_reset++;
@@ -523,8 +546,16 @@ module idu_tb;
       held[port] = judged && iss_valid[port] === 1'b1 && !iss_ready[port];
       held_op[port] = iss_op[port];
     end
-    if (word[EXP_MEASURE])
+    if (word[EXP_MEASURE]) begin
       measure_cycles++;
+      window_cycles[window_count - 1]++;
+    end
+
+    // Follow CTRL bit 4 through the writes sent on the fill link, for the window labels
+    if (!word[0])
+      a_on_m_written = 0;
+    else if (fill_valid[0] && fill_config && fill_ready[fill_thread0] === 1'b1 && fill_bundle0[8:0] == 9'h101)
+      a_on_m_written = fill_bundle0[36];
 
     // Compare the load-return bus
     if (cycle >= 2 && load_return_out !== load_return_history[2])
@@ -536,6 +567,8 @@ module idu_tb;
     int waiting;
     int unloaded;
     real bundles_per_cycle;
+    real window_rate;
+    string window_name;
     real minimum;
     bit failed;
 
@@ -566,7 +599,7 @@ module idu_tb;
       if (measure_cycles == 0) begin
         $display("CASE ERROR the workload has no measure window");
         failed = 1;
-      end else begin
+      end else if (window_count == 1) begin
         bundles_per_cycle = real'(measure_bundles) / real'(measure_cycles);
         $display("%0d bundles completed in %0d measured cycles", measure_bundles, measure_cycles);
         $display("FIGURE bundles_per_cycle %0.4f", bundles_per_cycle);
@@ -575,6 +608,29 @@ module idu_tb;
           $display("throughput %0.4f bundles a cycle is below the minimum %0.4f", bundles_per_cycle, minimum);
           failed = 1;
         end
+      end else begin
+        // Report each window under the CTRL bit 4 that the case wrote before it, and
+        // the lowest rate as the run's figure
+        bundles_per_cycle = 0.0;
+        for (int window = 0; window < window_count; window++) begin
+          window_rate = real'(window_bundles[window]) / real'(window_cycles[window]);
+          $display("window %0d: %0d bundles completed in %0d measured cycles, CTRL bit 4 written %0d", window,
+                   window_bundles[window], window_cycles[window], window_a_on_m[window]);
+          if (window_a_on_m[window])
+            window_name = "on";
+          else
+            window_name = "off";
+          $display("FIGURE bundles_per_cycle_a_on_m_%s %0.4f", window_name, window_rate);
+          if (window == 0 || window_rate < bundles_per_cycle)
+            bundles_per_cycle = window_rate;
+          if (window_rate < minimum) begin
+            $display("throughput %0.4f bundles a cycle in window %0d is below the minimum %0.4f", window_rate, window,
+                     minimum);
+            failed = 1;
+          end
+        end
+        $display("FIGURE bundles_per_cycle %0.4f", bundles_per_cycle);
+        $display("FIGURE decode_lanes %0d", LANES);
       end
     end
 
@@ -618,6 +674,9 @@ module idu_tb;
     unjudged = 0;
     measure_cycles = 0;
     measure_bundles = 0;
+    window_count = 0;
+    measuring = 0;
+    a_on_m_written = 0;
     record_index = 0;
     reached_end = 0;
     for (int port = 0; port < PORT_COUNT; port++) begin
