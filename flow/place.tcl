@@ -126,6 +126,12 @@ foreach inst [hold_port_registers 2] {
   $inst setPlacementStatus PLACED
 }
 
+# Add the spare groups ahead of stitching, so that their flops join the chains
+source [file join $flow_dir spares.tcl]
+foreach inst [insert_spare_groups] {
+  $inst setDoNotTouch 1
+}
+
 # Stitch the chains by location. Each chain takes a strip of the die from west to
 # east, runs south along its west half and back north along its east half, so that
 # both of its ends lie near the scan pins at the north edge.

@@ -60,6 +60,31 @@ set tap_distance 25
 set place_density 0.60
 set scan_chains 16
 
+# Spare cells (plan, Spare cells). Groups stand on a grid of about 20 um over the
+# standard-cell area, with four groups a thread beside the A-type eligibility logic
+# (one for each position that a change there takes) and two beside the configuration
+# unit. The lane groups' gates are SLVT, because the dispersal loop is the worst path
+# class. The class bits of syllables 0 to 2 are bits 123 to 131 of a window entry,
+# and the eligibility logic lies within four levels of logic after them.
+set spare_pitch 20.0
+set spare_tie TIELOx1
+set spare_tie_pin L
+set spare_kinds {
+  nand2 NAND2x1 2
+  nor2 NOR2x1 2
+  inv INVx1 2
+  aoi22 AOI22x1 1
+  oai22 OAI22x1 1
+  buf BUFx2 1
+  delay HB1xp67 1
+  flop SDFHx1 1
+}
+set spare_threads 4
+set spare_thread_groups 4
+set spare_logic_depth 4
+set spare_config_groups 2
+set spare_class_bits {123 131}
+
 # Every port register stands within 20 um of its pin (plan, Port registers). A register
 # that global placement left farther than 15 um is placed 1 um inside the core at its
 # pin, which leaves 5 um for legalization and repair. The exempt ports have no register

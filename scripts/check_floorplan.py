@@ -6,6 +6,8 @@ import os
 import re
 import sys
 
+import numpy
+
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import layout_files
 import pending
@@ -15,7 +17,7 @@ import scan_chains
 # Targets of the plan
 ASPECT_RATIO = 2.0
 ASPECT_TOLERANCE = 0.01
-UTILIZATION_WINDOW = {"base": (51.0, 55.0), "final": (51.5, 55.5)}
+UTILIZATION_WINDOW = {"base": (51.0, 55.0), "final": (51.5, 55.5), "eco1": (51.5, 55.5)}
 FROZEN_DIE_UM = (198.72, 99.36)
 FROZEN_ROWS = 360
 PORT_REGISTER_BOUND_UM = 20.0
@@ -42,6 +44,13 @@ FILL_CELL = re.compile(r"^(FILLER|FILLERxp5|DECAP)\w*_ASAP7_75t_(L|R|SL)$")
 
 MIRRORED_PAIRS = ({"N", "FN"}, {"FS", "S"})
 
+# Spare groups and the largest distance from a standard-cell site to the nearest
+# spare of each kind (plan, Spare cells)
+SPARE_NAME = re.compile(r"^spare_([a-z0-9]+)_([a-z0-9]+?)(?:_(\d+))?$")
+SPARE_GROUPS = (40, 64)
+SPARE_DISTANCE_UM = 25.0
+SPARE_SAMPLE_UM = 1.0
+
 
 class Check:
     def __init__(self, variant, rows):
@@ -67,11 +76,16 @@ class Check:
 # Read the flow's plain set commands, scalars and brace lists
 def read_settings(path):
     settings = {}
+    text = ""
     for line in open(path):
-        match = re.match(r"\s*set\s+(\w+)\s+(\{[^}]*\}|\S+)\s*$", line)
+        text += line
+        if text.count("{") > text.count("}"):
+            continue
+        match = re.match(r"\s*set\s+(\w+)\s+(\{[^}]*\}|\S+)\s*$", text)
         if match:
             value = match.group(2)
             settings[match.group(1)] = value[1:-1].split() if value.startswith("{") else value
+        text = ""
     return settings
 
 
@@ -447,6 +461,88 @@ def check_layers(design, library, settings, check):
                  + (": " + "; ".join(faults[:4]) if faults else ""))
 
 
+def check_spares(design, library, settings, rows, check):
+    kinds = settings.get("spare_kinds", [])
+    if len(kinds) % 3 or not kinds:
+        check.result("spares/kinds", False, "spare_kinds is missing from the settings or not in threes")
+        return
+    expected = {kinds[index]: int(kinds[index + 2]) for index in range(0, len(kinds), 3)}
+    expected["tie"] = 1
+
+    # Count by group and kind
+    groups = {}
+    places = {}
+    for name, component in design.components.items():
+        match = SPARE_NAME.match(name)
+        if not match:
+            continue
+        group, kind = match.group(1), match.group(2)
+        groups.setdefault(group, {}).setdefault(kind, []).append(name)
+        macro = library.macros[component.master]
+        places.setdefault(kind, []).append((component.x / design.units + macro.width / 2,
+                                            component.y / design.units + macro.height / 2))
+    faults = []
+    for group, members in sorted(groups.items()):
+        for kind, count in expected.items():
+            if len(members.get(kind, [])) != count:
+                faults.append(f"group {group} has {len(members.get(kind, []))} {kind}")
+        for kind in members:
+            if kind not in expected:
+                faults.append(f"group {group} has an unknown kind {kind}")
+    low, high = SPARE_GROUPS
+    counts = ", ".join(f"{len(places.get(kind, []))} {kind}" for kind in expected)
+    check.result("spares/count", low <= len(groups) <= high and not faults,
+                 f"{len(groups)} spare groups (plan {low} to {high}): {counts}"
+                 + (": " + "; ".join(faults[:4]) if faults else ""))
+    if not groups:
+        return
+
+    # Inputs tied to the group's tie cell, or used
+    nets_of = {}
+    for net, connections in design.nets.items():
+        for instance, pin in connections:
+            nets_of.setdefault(instance, {})[pin] = net
+    used = {}
+    for group, members in groups.items():
+        tie_net = None
+        for name in members.get("tie", []):
+            tie_net = next(iter(nets_of.get(name, {}).values()), None)
+        for kind, names in members.items():
+            if kind == "tie":
+                continue
+            for name in names:
+                macro = library.macros[design.components[name].master]
+                inputs = [pin for pin, entry in macro.pins.items() if entry.direction == "INPUT"
+                          and entry.use == "SIGNAL" and pin not in ("CLK", "SI", "SE")]
+                if any(nets_of.get(name, {}).get(pin) != tie_net for pin in inputs):
+                    used.setdefault(kind, []).append(name)
+    text = ", ".join(f"{len(names)} {kind}" for kind, names in sorted(used.items())) or "none"
+    print(f"floorplan: note     spare cells used (an input not on the group's tie cell): {text}")
+
+    # Largest distance from a site to the nearest spare of each kind
+    macros = [box_of(component, library, design.units) for component in design.components.values()
+              if library.macros.get(component.master) and library.macros[component.master].cell_class == "BLOCK"]
+    step = round(SPARE_SAMPLE_UM * design.units)
+    samples = []
+    for box in rows:
+        y = (box[1] + box[3]) / 2
+        for x in range(box[0], box[2], step):
+            if not any(macro[0] <= x <= macro[2] and macro[1] <= y <= macro[3] for macro in macros):
+                samples.append((x / design.units, y / design.units))
+    sites = numpy.array(samples)
+    worst = {}
+    for kind in expected:
+        spares = numpy.array(places.get(kind, []))
+        if not len(spares):
+            continue
+        squares = ((sites[:, None, :] - spares[None, :, :]) ** 2).sum(axis=2)
+        worst[kind] = float(numpy.sqrt(squares.min(axis=1).max()))
+    text = ", ".join(f"{kind} {distance:.1f}" for kind, distance in worst.items())
+    check.result("spares/distance", worst and max(worst.values()) <= SPARE_DISTANCE_UM,
+                 f"largest distance from a standard-cell site to the nearest spare, um: {text} "
+                 f"(at most {SPARE_DISTANCE_UM:.0f} um, {len(samples)} sites sampled every {SPARE_SAMPLE_UM:g} um)")
+
+
 def check_port_registers(path, library, check):
     design = layout_files.read_def(path)
     rows = port_registers.measure(design, library)
@@ -512,8 +608,10 @@ def main():
         check_pins(design, settings, die, check)
     check_scan(design, library, check)
     check_layers(design, library, settings, check)
-    print(f"floorplan: reading {arguments.routed} for the port registers")
+    print(f"floorplan: reading {arguments.routed} for the port registers and spare cells")
     check_port_registers(arguments.routed, library, check)
+    routed = layout_files.read_def(arguments.routed)
+    check_spares(routed, library, settings, core_box(routed, library), check)
 
     for row in rows:
         if row["key"].startswith(f"floorplan-{arguments.revision}/") and not row["used"]:
