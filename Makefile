@@ -7,12 +7,13 @@ SHELL := bash
 export DESIGN_NAME := idu
 export PROJECT_ROOT := $(CURDIR)
 
-# Revision: base, or final from eco/final.patch on a copy of the RTL. Without a
-# revision, make signoff signs off both.
+# Revision: base, final from eco/final.patch on a copy of the RTL, or eco1, a
+# metal-only change of the final revision's layout with eco/eco1.patch on its RTL.
+# Without a revision, make signoff signs off all three.
 SIGNOFF_BOTH := $(if $(filter undefined,$(origin REVISION)),1)
 REVISION ?= base
-ifeq ($(REVISION),final)
-BUILD := build/revision-final
+ifneq ($(filter final eco1,$(REVISION)),)
+BUILD := build/revision-$(REVISION)
 RTL_DIR := $(BUILD)/rtl
 else
 BUILD := build
@@ -96,12 +97,12 @@ endef
 # Synthesis
 SYNTH_OUTPUTS := $(BUILD)/synth/idu.v $(BUILD)/synth/reports/summary.txt $(BUILD)/synth/reports/units.txt
 .PHONY: synth final-rtl
-synth: $(if $(filter final,$(REVISION)),final-rtl)
+synth: $(if $(filter final eco1,$(REVISION)),final-rtl)
 	$(call run_stage,synth,$(RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FILES) $(SYNTH_KIT),export SYNTH_OUT=$(BUILD)/synth RTL_FILES="$(RTL_FILES)" SYNTH_SDC=constraints/idu_flow.sdc; $(SYNTH),$(SYNTH_OUTPUTS),$(SYNTH_VERSION))
 	@cat $(BUILD)/synth/reports/summary.txt $(BUILD)/synth/reports/units.txt
 
 # Layout stages, each reading the database of the one before
-STAGES := floorplan macros pdn pins place cts grt route final
+STAGES := floorplan macros pdn pins place cts grt route eco final
 PREVIOUS_floorplan := synth
 PREVIOUS_macros := floorplan
 PREVIOUS_pins := pdn
@@ -111,6 +112,17 @@ PREVIOUS_cts := place
 PREVIOUS_route := grt
 PREVIOUS_final := route
 
+# Eco1 is a metal-only change of the final revision's routed layout (the start): its
+# flow builds the start, runs the change on it and writes the views from the result
+ECO_START := build/revision-final/final
+ifeq ($(REVISION),eco1)
+PREVIOUS_eco := start-layout
+PREVIOUS_final := eco
+STAGE_IN_eco := $(CURDIR)/$(ECO_START)
+INPUT_eco := $(ECO_START)/idu.odb $(ECO_START)/idu.def eco/eco1.changes eco/eco1.start scripts/base_layers.py
+ENV_eco := ECO_CHANGES=$(CURDIR)/eco/eco1.changes ECO_START_HASH=$(CURDIR)/eco/eco1.start
+endif
+
 # Route globally after the clock tree, or after placement with GRT_FROM=place
 GRT_FROM ?= cts
 PREVIOUS_grt := $(GRT_FROM)
@@ -118,13 +130,13 @@ INPUT_floorplan := $(BUILD)/synth/idu.v
 STAGE_SCRIPTS := $(addprefix flow/,$(addsuffix .tcl,$(STAGES)))
 # Files that the stage scripts source or run, hashed with every stage
 FLOW_SHARED = $(addprefix flow/,common.tcl settings.tcl route_settings.tcl clock_report.tcl picture.tcl \
-  port_registers.tcl timing_model.tcl gds_merge.py unit_map.py congestion_map.py)
+  port_registers.tcl spares.tcl timing_model.tcl gds_merge.py unit_map.py congestion_map.py)
 
 define layout_stage
 .PHONY: $(1)
 $(1): $(PREVIOUS_$(1))
 	@if [ ! -f flow/$(1).tcl ]; then echo "$(1): missing flow/$(1).tcl"; exit 1; fi
-	$$(call run_stage,$(1),flow/$(1).tcl $$(FLOW_SHARED) $(SDC_FILES) $(LAYOUT_KIT) $(or $(INPUT_$(1)),$(BUILD)/$(PREVIOUS_$(1))/idu.odb),env STAGE=$(1) STAGE_IN=$(CURDIR)/$(BUILD)/$(PREVIOUS_$(1)) STAGE_OUT=$(CURDIR)/$(BUILD)/$(1) SYNTH_NETLIST=$(CURDIR)/$(BUILD)/synth/idu.v NUM_CORES=$(NUM_CORES) $(PNR) flow/$(1).tcl,$(BUILD)/$(1)/idu.odb $(BUILD)/$(1)/idu.def,$(PNR_VERSION))
+	$$(call run_stage,$(1),flow/$(1).tcl $$(FLOW_SHARED) $(SDC_FILES) $(LAYOUT_KIT) $(or $(INPUT_$(1)),$(BUILD)/$(PREVIOUS_$(1))/idu.odb),env STAGE=$(1) STAGE_IN=$(or $(STAGE_IN_$(1)),$(CURDIR)/$(BUILD)/$(PREVIOUS_$(1))) STAGE_OUT=$(CURDIR)/$(BUILD)/$(1) SYNTH_NETLIST=$(CURDIR)/$(BUILD)/synth/idu.v NUM_CORES=$(NUM_CORES) $(ENV_$(1)) $(PNR) flow/$(1).tcl,$(BUILD)/$(1)/idu.odb $(BUILD)/$(1)/idu.def,$(PNR_VERSION))
 endef
 $(foreach stage,$(STAGES),$(eval $(call layout_stage,$(stage))))
 
@@ -157,7 +169,7 @@ LAYOUT_NETLIST := reports
 else
 CHECK_NETLIST := $(BUILD)/synth/idu.v
 endif
-DESIGN_FILE := $(if $(filter final,$(REVISION)),designs/idu-final.json,design.json)
+DESIGN_FILE := $(if $(filter base,$(REVISION)),design.json,designs/idu-$(REVISION).json)
 CHECK_FOLDERS := reports equivalence four-state scan-shift
 
 # Equivalence of that netlist with the RTL
@@ -176,10 +188,17 @@ four-state:
 scan-shift: $(LAYOUT_NETLIST)
 	@scripts/scan_shift.sh --netlist $(CHECK_NETLIST) --out $(BUILD)/scan-shift
 
-# Floorplan and scan targets of the placed design
+# Floorplan and scan targets of the placed design. Eco1 has no placement of its own,
+# so its routed layout stands for both.
+PLACED_DEF := $(if $(filter eco1,$(REVISION)),$(BUILD)/final/idu.def,$(BUILD)/place/idu.def)
 .PHONY: check-floorplan
 check-floorplan:
-	@python3 scripts/check_floorplan.py --revision $(REVISION) --routed $(BUILD)/final/idu.def $(BUILD)/place/idu.def
+	@python3 scripts/check_floorplan.py --revision $(REVISION) --routed $(BUILD)/final/idu.def $(PLACED_DEF)
+
+# ECO 1's own targets: base layers unchanged, spare cells used, nets and layers changed
+.PHONY: eco-targets
+eco-targets:
+	@python3 scripts/eco_report.py $(ECO_START)/idu.def build/revision-eco1/final/idu.def --expect eco/eco1.start
 
 # Flow reports against signoff/pending
 .PHONY: check-reports
@@ -191,13 +210,15 @@ check-reports: reports
 slvt-share:
 	@python3 scripts/slvt_share.py $(CHECK_NETLIST)
 
-# Final revision's RTL: the base RTL with eco/final.patch applied to a copy
+# Final revision's RTL: the base RTL with eco/final.patch applied to a copy, and for
+# eco1 eco/eco1.patch after it
+REVISION_PATCHES := eco/final.patch $(if $(filter eco1,$(REVISION)),eco/eco1.patch)
 final-rtl:
 	@rm -rf $(BUILD)/rtl
 	@mkdir -p $(BUILD)
 	@cp -r rtl $(BUILD)/rtl
-	@patch -s -p1 -d $(BUILD) < eco/final.patch
-	@echo "final-rtl: eco/final.patch applied to a copy in $(BUILD)/rtl"
+	@for patch in $(REVISION_PATCHES); do patch -s -p1 -d $(BUILD) < $$patch; done
+	@echo "final-rtl: $(REVISION_PATCHES) applied to a copy in $(BUILD)/rtl"
 
 # Reference model self-test and the generated test cases
 .PHONY: model-test cases cases-check
@@ -221,9 +242,14 @@ cases-check:
 	diff -r tests/cases $(BUILD)/cases-check
 	@echo "cases-check: committed cases equal the model's"
 
-# The whole flow at full size, from synthesis to the hand-off views and GDS
-.PHONY: flow
-flow: final
+# The whole flow at full size, from synthesis to the hand-off views and GDS. For eco1,
+# the start's flow, the synthesis of the eco1 RTL (the reference of equivalence), the
+# change and the views.
+.PHONY: flow start-layout
+flow: $(if $(filter eco1,$(REVISION)),synth) final
+
+start-layout:
+	$(MAKE) flow REVISION=final NUM_CORES=$(NUM_CORES)
 
 # Sign-off. Without REVISION, both revisions from synthesis to GDS (the base, then the
 # final revision from eco/final.patch in the same outline), the sign-off command and
@@ -232,8 +258,9 @@ flow: final
 # SIGNOFF_RECORD=1 writes the run's figures to runs/signoff.csv, and SIGNOFF_RELEASE=1
 # adds the sign-off command's release bars.
 SIGNOFF_OUT := build/signoff/idu-$(REVISION)
-SIGNOFF_DEFINES := $(if $(filter final,$(REVISION)),-D revision=final -D design=designs/idu-final.json -D build=$(BUILD))
-SIGNOFF_CONFIG := $(if $(filter final,$(REVISION)),signoff/idu-final.toml,signoff/idu.toml)
+SIGNOFF_DEFINES := $(if $(filter-out base,$(REVISION)),-D revision=$(REVISION) -D design=designs/idu-$(REVISION).json -D build=$(BUILD))
+SIGNOFF_CONFIG := $(if $(filter-out base,$(REVISION)),signoff/idu-$(REVISION).toml,signoff/idu.toml)
+REVISIONS := base final eco1
 SIGNOFF_RECORD ?=
 SIGNOFF_RELEASE ?=
 SIGNOFF_FLAGS := $(if $(SIGNOFF_RECORD),--record) $(if $(SIGNOFF_RELEASE),--release)
@@ -241,21 +268,22 @@ SIGNOFF_FLAGS := $(if $(SIGNOFF_RECORD),--record) $(if $(SIGNOFF_RELEASE),--rele
 .PHONY: signoff signoff-revision base-flow own-checks
 ifeq ($(SIGNOFF_BOTH),1)
 signoff:
-	@base=passed; final=passed; outline=passed; \
-	$(MAKE) --no-print-directory signoff-revision REVISION=base NUM_CORES=$(NUM_CORES) || base=FAILED; \
-	$(MAKE) --no-print-directory signoff-revision REVISION=final NUM_CORES=$(NUM_CORES) || final=FAILED; \
+	@base=passed; final=passed; eco1=passed; outline=passed; \
+	for revision in $(REVISIONS); do \
+	  $(MAKE) --no-print-directory signoff-revision REVISION=$$revision NUM_CORES=$(NUM_CORES) || eval $$revision=FAILED; \
+	done; \
 	$(MAKE) --no-print-directory same-outline || outline=FAILED; \
-	for revision in base final; do \
+	for revision in $(REVISIONS); do \
 	  $(MAKE) --no-print-directory handoff REVISION=$$revision NUM_CORES=$(NUM_CORES) 2>&1 \
 	    | tee build/signoff/handoff-$$revision.log || eval $$revision=FAILED; \
 	done; \
-	for revision in base final; do \
+	for revision in $(REVISIONS); do \
 	  verdict=$$(tail -n 1 build/signoff/idu-$$revision.log 2> /dev/null || echo "no sign-off log"); \
 	  own=$$(grep -h '^own checks:' build/signoff/own-checks-$$revision.log 2> /dev/null | tail -n 1 || true); \
 	  views=$$(grep -h '^timing models: \(passed\|FAILED\)' build/signoff/handoff-$$revision.log 2> /dev/null | tail -n 1 || true); \
-	  echo "signoff: $$revision $$([ $$revision = base ] && echo $$base || echo $$final): $$verdict; $${own:-own checks: no log}; hand-off $${views:-views: no log}; same outline and pins $$outline"; \
+	  echo "signoff: $$revision $${!revision}: $$verdict; $${own:-own checks: no log}; hand-off $${views:-views: no log}; same outline and pins $$outline"; \
 	done; \
-	[ $$base = passed ] && [ $$final = passed ] && [ $$outline = passed ]
+	[ $$base = passed ] && [ $$final = passed ] && [ $$eco1 = passed ] && [ $$outline = passed ]
 else
 signoff: signoff-revision
 endif
@@ -264,7 +292,7 @@ endif
 base-flow:
 	$(MAKE) flow REVISION=base NUM_CORES=$(NUM_CORES)
 
-signoff-revision: $(if $(filter final,$(REVISION)),base-flow) flow
+signoff-revision: $(if $(filter-out base,$(REVISION)),base-flow) flow
 	@mkdir -p build/signoff
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_DEFINES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff/idu-$(REVISION).log || status=1; \
@@ -273,7 +301,8 @@ signoff-revision: $(if $(filter final,$(REVISION)),base-flow) flow
 	exit $$status
 
 # The project's own checks of the routed layout, each printing its figure
-OWN_CHECKS := check-reports check-floorplan slvt-share equivalence four-state four-state-netlist scan-shift clock-report
+OWN_CHECKS := check-reports check-floorplan slvt-share equivalence four-state four-state-netlist scan-shift clock-report \
+  $(if $(filter eco1,$(REVISION)),eco-targets)
 own-checks:
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
@@ -300,18 +329,43 @@ port-slack:
 	  NUM_CORES=$(NUM_CORES) $(PNR) flow/port_slack.tcl > $(BUILD)/port-slack/port-slack.log
 	@cat $(BUILD)/port-slack/port_slack.rpt
 
-# Both revisions in one outline with the same pins
+# ECO 1's plan on the start: the base-layer hash of the start and the change file,
+# both committed, and a check of the changed netlist against the eco1 RTL
+.PHONY: eco-plan
+eco-plan:
+	$(MAKE) final-rtl REVISION=eco1
+	python3 scripts/base_layers.py $(ECO_START)/idu.def --write eco/eco1.start
+	python3 scripts/eco_plan.py --rtl-dir build/revision-final/rtl --netlist $(ECO_START)/idu.v \
+	  --def $(ECO_START)/idu.def --out eco/eco1.changes --work build/eco-plan --check-rtl build/revision-eco1/rtl
+
+# Worst setup slack at SS through the nets where ECO 1 reads the A-type eligibility,
+# on a routed final layout (ELIGIBILITY_FROM, the final revision's by default)
+ELIGIBILITY_FROM ?= build/revision-final/final
+ELIGIBILITY_OUT ?= build/eligibility-slack
+.PHONY: eligibility-slack
+eligibility-slack:
+	@mkdir -p $(ELIGIBILITY_OUT)
+	python3 scripts/eco_plan.py --rtl-dir build/revision-final/rtl --netlist $(ELIGIBILITY_FROM)/idu.v \
+	  --def $(ELIGIBILITY_FROM)/idu.def --out /dev/null --work $(ELIGIBILITY_OUT) \
+	  --eligibility $(ELIGIBILITY_OUT)/nets.txt
+	@env STAGE=eligibility STAGE_IN=$(abspath $(ELIGIBILITY_FROM)) STAGE_OUT=$(abspath $(ELIGIBILITY_OUT)) \
+	  ELIGIBILITY_NETS=$(abspath $(ELIGIBILITY_OUT))/nets.txt NUM_CORES=$(NUM_CORES) \
+	  $(PNR) flow/eligibility_slack.tcl > $(ELIGIBILITY_OUT)/eligibility.log
+	@cat $(ELIGIBILITY_OUT)/eligibility_slack.rpt
+
+# Every revision in one outline with the same pins as the base
 .PHONY: same-outline
 same-outline:
 	python3 scripts/same_outline.py build/final/idu.def build/revision-final/final/idu.def
+	python3 scripts/same_outline.py build/final/idu.def build/revision-eco1/final/idu.def --revision eco1
 
 # Hand-off views of both revisions, or of one with REVISION=, collected from the final
 # stage into handoff/<revision>/ beside the base's build folder and checked. BUILD may
 # name either revision's build folder, because the final revision's is revision-final
 # inside the base's.
-HANDOFF_ROOT := $(patsubst %/revision-final,%,$(BUILD))
+HANDOFF_ROOT := $(patsubst %/revision-eco1,%,$(patsubst %/revision-final,%,$(BUILD)))
 HANDOFF_OUT := $(HANDOFF_ROOT)/handoff/$(REVISION)
-HANDOFF_REVISIONS := $(if $(filter file,$(origin REVISION)),base final,$(REVISION))
+HANDOFF_REVISIONS := $(if $(filter file,$(origin REVISION)),$(REVISIONS),$(REVISION))
 HANDOFF_SOURCES := $(addprefix $(BUILD)/final/,idu.odb idu.gds idu.lef idu.v idu.spef idu.sdc \
   idu_slow.lib idu_typical.lib idu_fast.lib reports/idu_model.sdc)
 STA ?= sta
@@ -320,7 +374,7 @@ STA ?= sta
 handoff:
 	@failed=""; \
 	for revision in $(HANDOFF_REVISIONS); do \
-	  build=$(HANDOFF_ROOT); [ $$revision = base ] || build=$$build/revision-final; \
+	  build=$(HANDOFF_ROOT); [ $$revision = base ] || build=$$build/revision-$$revision; \
 	  $(MAKE) --no-print-directory handoff-revision REVISION=$$revision BUILD=$$build NUM_CORES=$(NUM_CORES) \
 	    || failed="$$failed $$revision"; \
 	done; \
@@ -333,7 +387,7 @@ handoff-revision:
 	done
 	$(call run_stage,handoff-sdc,flow/handoff_sdc.tcl $(FLOW_SHARED) $(SDC_FILES) $(LAYOUT_KIT) $(BUILD)/final/idu.odb,env STAGE=handoff-sdc STAGE_IN=$(abspath $(BUILD)/final) STAGE_OUT=$(abspath $(BUILD)/handoff-sdc) HANDOFF_MODE=shift HANDOFF_SDC=$(SHIFT_SDC) NUM_CORES=$(NUM_CORES) $(PNR) flow/handoff_sdc.tcl,$(BUILD)/handoff-sdc/idu_shift.sdc,$(PNR_VERSION))
 	@python3 scripts/handoff_views.py collect --revision $(REVISION) --build $(BUILD) --out $(HANDOFF_OUT)
-	@python3 scripts/handoff_views.py check --revision $(REVISION) $(HANDOFF_OUT)
+	@python3 scripts/handoff_views.py check --revision $(REVISION) --build $(BUILD) --sta "$(STA)" $(HANDOFF_OUT)
 	@python3 scripts/check_timing_models.py --revision $(REVISION) --views $(HANDOFF_OUT) \
 	  --out $(BUILD)/handoff-check --sta "$(STA)" --threads $(NUM_CORES)
 

@@ -1,7 +1,8 @@
 #!/bin/bash
-# Continuous integration checks: the model, the function checks of both revisions,
-# the flow of both revisions at full size through detailed routing to GDS, and the
-# checks of their layouts. Every step runs, and the run fails if any step failed.
+# Continuous integration checks: the model, the function checks of the three
+# revisions, the flow of base and final at full size through detailed routing to GDS,
+# the eco1 change on the final layout, and the checks of their layouts. Every step
+# runs, and the run fails if any step failed.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -42,6 +43,7 @@ signoff_step() {
 }
 
 FINAL="-D revision=final -D design=designs/idu-final.json -D build=build/revision-final"
+ECO1="-D revision=eco1 -D design=designs/idu-eco1.json -D build=build/revision-eco1"
 mkdir -p build/ci
 
 # Reference model and its committed cases
@@ -52,6 +54,8 @@ step cases-check make cases-check
 step function-base signoff_step build/ci/function-base --only lock,design,bench,coverage,mutants
 step final-rtl make final-rtl REVISION=final
 step function-final signoff_step build/ci/function-final $FINAL --only design,bench,coverage
+step eco1-rtl make final-rtl REVISION=eco1
+step function-eco1 signoff_step build/ci/function-eco1 $ECO1 --only design,bench,coverage
 
 # The survivor's proof, and the proof failing on a mutant that the testbench catches
 step mutant-proof make mutant-proof
@@ -78,6 +82,31 @@ step reports-final make check-reports REVISION=final NUM_CORES="$CORES"
 step floorplan-final make check-floorplan REVISION=final
 step early-final signoff_step build/ci/early-final $FINAL --early build/revision-final/place/idu.def
 step equivalence-final make equivalence REVISION=final NUM_CORES="$CORES"
+
+# Eco1: the change on the final layout, routed, checked against its start and proved
+step flow-eco1 make flow REVISION=eco1 NUM_CORES="$CORES"
+step eco-targets make eco-targets
+step reports-eco1 make check-reports REVISION=eco1 NUM_CORES="$CORES"
+step floorplan-eco1 make check-floorplan REVISION=eco1
+step early-eco1 signoff_step build/ci/early-eco1 $ECO1 --early build/revision-eco1/eco/idu.def
+step equivalence-eco1 make equivalence REVISION=eco1 NUM_CORES="$CORES"
+
+# The start's hash check, failing on a start with one cell moved
+eco_start_fails() {
+  local moved=build/ci/start-moved.def
+  python3 - build/revision-final/final/idu.def "$moved" <<'EOF'
+import re
+import sys
+text = open(sys.argv[1]).read()
+start = text.index("\nCOMPONENTS")
+match = re.compile(r"\+ PLACED \( (-?\d+) (-?\d+) \)").search(text, start)
+moved = f"+ PLACED ( {int(match.group(1)) + 54} {match.group(2)} )"
+open(sys.argv[2], "w").write(text[:match.start()] + moved + text[match.end():])
+EOF
+  python3 scripts/base_layers.py "$moved" --expect eco/eco1.start
+  [ $? -eq 1 ]
+}
+step eco-start-fails eco_start_fails
 step same-outline make same-outline
 
 echo "ci: failed steps: ${failures[*]:-none}"

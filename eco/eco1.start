@@ -1,0 +1,1 @@
+b62c9a2ce411e6588c98e614c7d39fe636748976e6a1e02b8615fefb0923d01f 132197
