@@ -84,6 +84,22 @@ if chains:
     text, declared = re.subn(r"\boutput\s*(\[[^]]*\])?\s*scan_out\s*;", r"wire \1 scan_out;", text, count=1)
     if count != 1 or declared != 1:
         sys.exit("scan_out is not a port of the netlist")
+
+# Take out the spare flops whose D is still on their group's tie cell. Such a flop
+# drives only the next flop's scan input, which scan_en = 0 ignores, and left in it
+# kept the search from relating the registers of the eco1 layout.
+spares = []
+def unused_spare(match):
+    d = re.search(r"\.D\(\s*([^()\s]*)\s*\)", match.group(0))
+    qn = re.search(r"\.QN\(\s*([^()\s]*)\s*\)", match.group(0))
+    if d and qn and re.fullmatch(r"spare_\w+_low", d.group(1)):
+        spares.append(qn.group(1))
+        return ""
+    return match.group(0)
+text = re.sub(r"\n\s*SDF\w+ spare_\w+_flop \(.*?\);", unused_spare, text, flags=re.S)
+for net in spares:
+    text = re.sub(r"\(\s*" + re.escape(net) + r"\s*\)", "(1'b0)", text)
+print(f"equivalence: {len(spares)} unused spare flops left out of the netlist copy")
 open(target, "w").write(text)
 EOF
 cp -r "$stages" in/stages
