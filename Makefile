@@ -188,9 +188,9 @@ four-state:
 scan-shift: $(LAYOUT_NETLIST)
 	@scripts/scan_shift.sh --netlist $(CHECK_NETLIST) --out $(BUILD)/scan-shift
 
-# Floorplan and scan targets of the placed design. Eco1 has no placement of its own,
-# so its routed layout stands for both.
-PLACED_DEF := $(if $(filter eco1,$(REVISION)),$(BUILD)/final/idu.def,$(BUILD)/place/idu.def)
+# Floorplan and scan targets of the placed design. Eco1 has no placement of its own:
+# its cells stand where the final revision placed them.
+PLACED_DEF := $(if $(filter eco1,$(REVISION)),build/revision-final/place/idu.def,$(BUILD)/place/idu.def)
 .PHONY: check-floorplan
 check-floorplan:
 	@python3 scripts/check_floorplan.py --revision $(REVISION) --routed $(BUILD)/final/idu.def $(PLACED_DEF)

@@ -1171,9 +1171,6 @@ def main():
     parser.add_argument("--steer-rounds", type=int, default=12)
     parser.add_argument("--separate-passes", type=int, default=3)
     parser.add_argument("--threads", type=int, default=4)
-    parser.add_argument("--held", action="append", default=[],
-                        help="REGISTER=ENABLE: a netlist flop on the free clock that holds its value while the "
-                             "signal ENABLE is 0, where the RTL gates the register's clock")
     arguments = parser.parse_args()
     if not 1 <= arguments.threads <= 4:
         parser.error("--threads must be 1 to 4")
@@ -1255,13 +1252,6 @@ def run(arguments, segment):
         for position, net in enumerate(nets):
             target_bits.append((target_label(text, position, len(nets), rtl), net))
     log(f"{len(target_bits)} target bits")
-    held = {}
-    for item in arguments.held:
-        register_name, _, enable = item.partition("=")
-        bits = rtl.resolve(register_name)
-        if bits is None or len(bits) != 1 or not enable:
-            raise Failure(f"--held {item}: give one RTL register bit and its enable")
-        held[bits[0]] = compile_target(enable, rtl, register_input)[0]
 
     # Name every source bit: inputs, registers and black-box outputs
     mask = (1 << arguments.vectors) - 1
@@ -1358,7 +1348,7 @@ def run(arguments, segment):
         netlist_values = circuit.simulate(mask, netlist_sources())
         log(f"simulated both designs (pass {attempt + 1})")
         checks = check_designs(arguments, netlist, rtl, flops, matched, register_input, rtl_boxes, box_instances,
-                               rtl_values, netlist_values, mask, constants, held)
+                               rtl_values, netlist_values, mask, constants)
         signature_nets = defaultdict(list)
         for net, value in enumerate(netlist_values):
             signature_nets[value].append(net)
@@ -1417,9 +1407,9 @@ def run(arguments, segment):
 
 
 def check_designs(arguments, netlist, rtl, flops, matched, register_input, rtl_boxes, box_instances,
-                  rtl_values, netlist_values, mask, constants, held):
+                  rtl_values, netlist_values, mask, constants):
     """Compare the flops' next state, the outputs and the black-box inputs of both designs."""
-    checks = next_state_check(flops, matched, register_input, rtl_values, netlist_values, mask, constants, held)
+    checks = next_state_check(flops, matched, register_input, rtl_values, netlist_values, mask, constants)
     output_total, output_bad = 0, []
     for name in netlist.outputs:
         if name in arguments.ignore_outputs:
@@ -1597,7 +1587,7 @@ def describe_bit(rtl, bit):
     return wire if width == 1 else f"{wire}[{index}]"
 
 
-def next_state_check(flops, matched, register_input, rtl_values, netlist_values, mask, constants, held):
+def next_state_check(flops, matched, register_input, rtl_values, netlist_values, mask, constants):
     """Compare each flop's next state with the RTL register input. A register that
     synthesis keeps inverted would show as an exact complement."""
     same, inverted, different, total, unpaired = 0, 0, [], 0, []
@@ -1617,9 +1607,6 @@ def next_state_check(flops, matched, register_input, rtl_values, netlist_values,
         total += 1
         register = matched[name]
         expected = constants.get(register, rtl_values[register_input[register]])
-        if register in held:
-            enable = rtl_values[held[register]]
-            expected = (enable & expected) | (~enable & mask & rtl_values[register])
         if value == expected:
             same += 1
         elif value == expected ^ mask:

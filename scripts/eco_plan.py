@@ -57,7 +57,6 @@ def signal_list():
         signals += [class_bit(thread, LANES - 1, bit) for bit in range(CLASS_BITS)]
         signals.append(f"{thread_signal(thread, 'is_i[5]')} & {thread_signal(thread, 'i_full[5]')}")
     signals += [
-        "u_config.u_ctrl_gate.enable",
         "u_config.reset_n",
         "u_config.config_data[4]",
         "u_config.read_valid & u_config.reset_entry_n",
@@ -263,8 +262,8 @@ def make_plan(found, layout):
     plan = Plan(layout)
     name = layout.name
 
-    # Bit 4 is the flop of the first configuration group, beside the logic that
-    # writes and reads it; its QN is the bit inverted
+    # Bit 4 is the flop of the first configuration group, beside the CTRL register
+    # and the logic that reads it; its QN is the bit inverted
     flop = plan.take("config0", "flop")
     flop_outputs = [net for net, connections in layout.design.nets.items() if (flop, "QN") in connections]
     if len(flop_outputs) != 1:
@@ -272,13 +271,22 @@ def make_plan(found, layout):
     bit_low = flop_outputs[0]
     plan.comment(f"CTRL bit 4 is {flop}, on its scan chain; its QN ({bit_low}) is the bit inverted")
 
-    # Next state: the CTRL gate's enable selects reset_n & config_data[4], else the bit
-    gate_enable = name(root(found, "u_config.u_ctrl_gate.enable")["net"])
+    # Clock the bit from the CTRL register's clock gate, as the other CTRL bits are,
+    # so that it loads reset_n & config_data[4] on a CTRL write or in reset
+    gated = set()
+    for bit in range(4):
+        registers = [instance for instance in layout.design.components
+                     if plain(instance).startswith(f"u_config.ctrl[{bit}]$")]
+        if len(registers) != 1:
+            raise PlanError(f"{len(registers)} flops hold ctrl[{bit}]")
+        gated |= {net for net, connections in layout.design.nets.items() if (registers[0], "CLK") in connections}
+    if len(gated) != 1:
+        raise PlanError(f"the CTRL flops hang on {len(gated)} clock nets, where one gated clock was expected")
     reset = name(pick(found, "u_config.reset_n", "+")["net"])
-    data = name(pick(found, "u_config.config_data[4]", "+")["net"])
-    plan.gate("config0", "nand2", [reset, data], "eco1_bit4_data_n")
-    plan.gate("config0", "inv", [gate_enable], "eco1_bit4_hold")
-    plan.gate("config0", "aoi22", [gate_enable, "eco1_bit4_data_n", "eco1_bit4_hold", bit_low], "eco1_bit4_next")
+    in_reset = name(pick(found, "u_config.reset_n", "-")["net"])
+    data_n = name(pick(found, "u_config.config_data[4]", "-")["net"])
+    plan.connect(flop, "CLK", gated.pop())
+    plan.gate("config0", "nor2", [in_reset, data_n], "eco1_bit4_next")
     plan.connect(flop, "D", "eco1_bit4_next")
 
     # Read-back of bit 4 and the new ID bit 0, on the response register's next state
@@ -535,8 +543,7 @@ def main():
         changed = os.path.join(arguments.work, "changed.v")
         apply_to_verilog(plan, arguments.netlist, changed, {plain(flop): "u_config.a_on_m$_DFF_P_"})
         command = [sys.executable, os.path.join(REPO, "scripts", "eco_nets.py"), "--rtl-dir", arguments.check_rtl,
-                   "--netlist", changed, "--signal", "u_config.a_on_m", "--held",
-                   "u_config.a_on_m=u_config.u_ctrl_gate.enable", "--out",
+                   "--netlist", changed, "--signal", "u_config.a_on_m", "--out",
                    os.path.join(arguments.work, "check.rpt"), "--work", os.path.join(arguments.work, "check"),
                    "--vectors", str(arguments.vectors), "--threads", str(arguments.threads)]
         print("eco plan: checking the changed netlist's next states against the eco1 RTL", flush=True)
