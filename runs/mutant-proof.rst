@@ -3,7 +3,8 @@ Surviving mutants and their proofs
 
 Run: the sign-off command's mutant check of both revisions, then ``make
 mutant-proof``, on the RTL of commit 8fdef53 (unchanged since 8ddcd19), with at
-most 4 threads.
+most 4 threads. The proof was later moved from SymbiYosys to the equivalence check
+and run again on the same RTL at commit f3e5a58.
 
 Survivors
 ---------
@@ -46,64 +47,70 @@ Proof of mutant 1
 ``make mutant-proof`` runs ``scripts/mutant_proof.py``, which takes each survivor
 listed in ``tests/formal/mutants.json``. For each revision it copies the RTL (the
 final one with ``eco/final.patch``), writes the mutated module as
-``idu_dispersal_mutant`` and builds two copies of the dispersal loop in
-``tests/formal/dispersal_loop.sv``: the window queues and dispersal control wired as
-in ``idu``, once with each version. Every other input of the loop is free in every
-cycle, and so are both resets after the first two cycles. The clock gates are folded
-into register enables, and every register is turned into a pair of ports, so that the
-script can write a miter that holds the registers itself. The miter is proved with
-SymbiYosys and Yices in two tasks:
+``idu_dispersal_mutant`` and synthesizes two gate netlists of the dispersal loop in
+``tests/formal/dispersal_loop.sv`` with Yosys: the window queues and dispersal control
+wired as in ``idu``, once with each version. The netlists keep the module hierarchy
+and the library clock gates, and are not mapped by ABC. The equivalence check then
+proves, with ``tools/mutant_equiv.sh``, that after both resets are held low for two
+cycles (the shortest reset) every output of the loop is the same in both netlists in
+every later cycle, for every input sequence. That covers 34 ports, with
+``advance_count`` and ``advance_start`` compared whether valid or not. Every other
+input of the loop is free in every cycle, and so are both resets after the reset.
 
-``reset``
-   Both copies start from the same arbitrary state with both resets low for two
-   cycles, the shortest reset. A bounded check of three cycles proves that every
-   register is then equal in both copies.
-
-``step``
-   Both copies run on the original copy's registers. From the third cycle on, in
-   every state that the original loop reaches, k-induction (depth 2) proves that
-   every output of the loop (34 ports, ``advance_count`` and ``advance_start``
-   included whether valid or not) and the next value of every register (52
-   registers, 4,082 bits) is the same in both copies. The same induction proves the
-   invariant that no window start reaches 3.
-
-Together these prove that from the end of any reset the two loops hold the same
-registers and show the same outputs in every cycle, for every input sequence. The rest
-of ``idu`` is the same in both versions and meets the loop only at these ports, so the
-block's outputs are the same from reset on. The start invariant is what the mutant
-needs: with one bundle in the window and a start of 0 to 2, the group ends at position
-2 at the latest, and only a start of 3 would let position 5 decide it.
+The check is given no invariant. The two versions differ only in states where a
+window start is 3, and no reset reaches them: with one bundle in the window and a
+start of 0 to 2, the group ends at position 2 at the latest, so position 5 never
+decides it. The same check, comparing register by register instead, finds the two
+versions different at once (``advance_count[5]`` first). The rest of ``idu`` is the
+same in both versions and meets the loop only at these ports, so the block's outputs
+are the same from reset on.
 
 .. list-table::
    :header-rows: 1
 
    * - Revision
-     - ``reset``
-     - ``step``
+     - Netlists (cells)
+     - Equivalence
      - Result
    * - base
-     - 56 s, PASS
-     - 5 s, PASS
+     - 24,192 and 24,197, 5 s
+     - 72 s, equal
      - PROVED
    * - final
-     - 81 s, PASS
-     - 7 s, PASS
+     - 24,649 and 24,654, 7 s
+     - 76 s, equal
      - PROVED
 
-The whole target took 2 min 41 s, with at most two solver processes at a time, and
-3 min 6 s when repeated after the last edits of the script. The lines that matter, for each
-revision::
+The whole target took 2 min 41 s with 4 threads. Over three runs the checks took 66
+to 77 s. The lines that matter, for each revision::
 
-   mutant-proof:   miter of 52 registers (4082 bits) and 34 outputs, induction depth 2
-   mutant-proof:   reset passed in 57 s (PASS), log in .../base/dispersal-thread2-position5/proof_reset.log
-   mutant-proof:   step  passed in 6 s (PASS), log in .../base/dispersal-thread2-position5/proof_step.log
+   mutant-proof:   netlists of 24192 and 24197 cells in 5 s, in .../base/dispersal-thread2-position5
+   mutant-proof:   proving equivalence from 2 reset cycles, budget 1200 s, 4 threads
+   mutant-proof:   EQUAL from reset on in 72 s, log in .../base/dispersal-thread2-position5/equivalence.log
    mutant-proof:   PROVED
-   [proof_step] summary: successful proof by k-induction.
 
-The first versions of the miter held two full copies of the registers and left the
-induction to the solver, which had not finished after 15 minutes. Feeding both copies
-from one set of registers and merging the logic that they share before the solver
-reads it brought the step to seconds.
+The first netlists were flat, or mapped by ABC. On flat netlists the base survivor's
+check ended without an answer after about 9 minutes. On netlists mapped by ABC the base
+passed in 80 s, but the final revision ended without an answer after 392 s. Without
+ABC, Yosys leaves an x on some mux inputs, which the check does not accept, so the
+undefined bits are tied to 0 on both sides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Proof
+     - base
+     - final
+     - Whole target
+   * - Bounded reset check and k-induction of depth 2 (SymbiYosys, Yices), with the
+       invariant stated in the loop
+     - 61 s
+     - 88 s
+     - 2 min 41 s
+   * - Equivalence from reset on the gate netlists
+     - 77 s
+     - 83 s
+     - 2 min 41 s
 
 A mutant that a port can show
 -----------------------------
@@ -111,22 +118,24 @@ A mutant that a port can show
 The same mutant at position 3 (``dispersal-thread2-position3`` in the table, not a
 survivor) shows that the proof fails where it should::
 
-   make mutant-proof MUTANTS=dispersal-thread2-position3
+   make mutant-proof MUTANTS=dispersal-thread2-position3 BUILD=build/ci/mutant-bad
 
-The reset task passes, the induction fails (UNKNOWN), and a bounded search of the step
-model finds a trace in which the loops differ one cycle after the reset, in 7 to 9 s.
-The target exits with status 2 from make::
+The check finds a difference in both revisions and writes its trace
+(``equivalence/difference.vcd``). The target took 20 s and exits with status 2 from
+make::
 
-   mutant-proof:   step  FAILED in 8 s (UNKNOWN), log in .../base/dispersal-thread2-position3/proof_step.log
-   mutant-proof:   cycle 3 differs: output advance_count
-   mutant-proof:   search found a trace in 9 s, log in .../base/dispersal-thread2-position3/proof_search.log
+   mutant-proof:   DIFFERS from reset on in 1 s, first at advance_start[4], frame 14, log in .../base/dispersal-thread2-position3/equivalence.log
+   mutant-proof:   DIFFERS from reset on in 8 s, first at advance_count[4], frame 1306, log in .../final/dispersal-thread2-position3/equivalence.log
    mutant-proof: FAILED: base dispersal-thread2-position3, final dispersal-thread2-position3
 
 The testbench, built in Verilator on a mutated copy of the base RTL, fails the
 ``latency`` and ``random`` runs on this mutant (``MISMATCH cycle 772 port i0 valid
-expected 0 actual 1`` in ``latency``), and passes all twelve runs on mutant 1. A proof
-that runs past ``--limit`` seconds (1200 by default) is ended with its solvers and
-counts as a failure. This was seen once with a limit of 5 s.
+expected 0 actual 1`` in ``latency``), and passes all twelve runs on mutant 1.
+
+Only a pass counts. A check that ends without an answer, runs past its budget
+(``--limit``, 1200 s by default) or cannot run is a failure, and so is a difference.
+With a limit of 5 s the survivor's check ended without an answer and the target
+failed.
 
 Mutant 7
 --------
@@ -144,11 +153,12 @@ written again before they become valid. Until then dispersal copies such an entr
 its D1 registers only as the second bundle of a window with one bundle, whose lanes are
 never valid, and the crossbar loads the data of valid lanes only.
 
-The method above cannot prove this, because the two versions do not hold equal
-registers: ``rd_out`` and the stale entries differ while they are unused. A proof
-needs the whole design with the macros, and invariants that hold each data register
-equal only while it is valid (window entries, D1 data, crossbar D2 and holding data).
-That was not attempted, so the mutant stays argued, unproven.
+The dispersal loop holds neither the macros nor the read stage, so the proof above
+does not cover this mutant. A proof needs the whole design with the macros, in which
+``rd_out`` and the stale entries differ while they are unused, so the check would
+have to find that each data register is equal in both versions while it is valid
+(window entries, D1 data, crossbar D2 and holding data). That was not attempted, so
+the mutant stays argued, unproven.
 
 What was not checked
 --------------------
@@ -156,6 +166,13 @@ What was not checked
 Only the default draw of each revision was run. The survivors of other draws that the
 README lists (the L and X pair check in slot 0, and the M-port count for slot 2) were
 not run again. They depend on which classes predecode writes into the buffer, so the
-dispersal loop with free window entries cannot prove them. The proof starts both
-loops in one state, so it does not cover a difference that arises before the first
-reset, where the specification leaves the outputs undefined.
+dispersal loop with free window entries cannot prove them.
+
+The check takes registers that the reset leaves unset (the window entries and the D1
+registers, 744 bits that a port can show) to start alike in both netlists, as the
+SymbiYosys proof did with its common start state. It does not cover a difference that
+arises before the first reset, where the specification leaves the outputs undefined.
+The proof is of the Yosys netlists, with undefined bits tied to 0 in both, and the
+check finds the relation between them by search. Other netlists of the same RTL gave
+no answer, so a change to the loop can end the proof without an answer, which fails
+it.

@@ -24,7 +24,6 @@ module dispersal_loop
   input  logic                              flush_valid,
   input  logic [THREAD_W-1:0]               flush_thread,
   input  logic                              stall,
-  input  logic                              check_invariants,
 
   output logic [THREADS*3-1:0]              window_count,
   output logic [THREADS*2-1:0]              window_start,
@@ -91,17 +90,6 @@ module dispersal_loop
     idu_dispersal_mutant u_dispersal (.reset_n (reset_dispersal_n), .*);
   end else begin : g_dispersal
     idu_dispersal u_dispersal (.reset_n (reset_dispersal_n), .*);
-  end
-
-  // Hold the start of every window below 3
-  // A start of 3 would put every slot of bundle A out of range, and only then
-  // could bundle B's positions decide a group with one bundle in the window.
-  always_comb begin
-    if (check_invariants) begin
-      for (int t = 0; t < THREADS; t++) begin
-        assert (window_start[t*2 +: 2] != 2'd3);
-      end
-    end
   end
 
 endmodule
