@@ -129,7 +129,7 @@ echo "equivalence: job in $work/job.yaml (chains: $([ $chains = 1 ] && echo yes 
 echo "equivalence: proving"
 timeout $((budget + 300)) eqcheck --config job.yaml > checker.out 2>&1
 status=$?
-grep -E 'Verdict:' checker.out | sed 's/^.*\] //; s/^/equivalence: /'
+grep -E 'Verdict:' checker.out | sed -E 's/^\[[^]]*\] \[[a-z]+\] \[eqcheck\] //; s/^/equivalence: /'
 seconds=$(( $(date +%s) - start ))
 if [ $status -eq 0 ]; then
   echo "equivalence: PASS, $netlist equals the RTL ($seconds s)"

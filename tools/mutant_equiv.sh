@@ -63,7 +63,7 @@ echo "equivalence: job in $work/job.yaml (mode reset, $EQUIV_RESET_CYCLES cycles
 timeout $((budget + 120)) eqcheck --config job.yaml > checker.out 2>&1
 status=$?
 seconds=$(( $(date +%s) - start ))
-grep -E 'Verdict:' checker.out | sed 's/^.*\[eqcheck\] //; s/^/equivalence: /'
+grep -E 'Verdict:' checker.out | sed -E 's/^\[[^]]*\] \[[a-z]+\] \[eqcheck\] //; s/^/equivalence: /'
 case $status in
   0)
     if python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "EQUIVALENT")' report.json; then
