@@ -4,7 +4,8 @@ Surviving mutants and their proofs
 Run: the sign-off command's mutant check of both revisions, then ``make
 mutant-proof``, on the RTL of commit 8fdef53 (unchanged since 8ddcd19), with at
 most 4 threads. The proof was later moved from SymbiYosys to the equivalence check
-and run again on the same RTL at commit f3e5a58.
+and run again on the same RTL at commit f3e5a58. It now covers the eco1 revision too,
+and all three revisions were run again on the RTL and patches of commit 0b21734.
 
 Survivors
 ---------
@@ -18,7 +19,9 @@ output folders::
 
 Both passed the mutant bars in the default draw, 28 of 30 caught (one more replaced
 as proved equivalent by the command) and 20 of 20 in control logic, in 202 s for the
-base and 180 s for the final revision. The same two mutants survived in both:
+base and 180 s for the final revision. The mutant check of an eco1 sign-off run
+(``make signoff REVISION=eco1``) passed as well. The same two mutants survived in
+all three revisions:
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +34,7 @@ base and 180 s for the final revision. The same two mutants survived in both:
      - ``idu_dispersal.sv``, ``u_dispersal.g_thread[2].available``
      - Bit 0 of the constant in ``count > 3'(k / SLOTS_PER_BUNDLE)`` inverted at
        position 5, so thread 2 reads ``count > 1`` as ``count > 0`` there
-     - Proved unobservable in both revisions
+     - Proved unobservable in all three revisions
    * - 7
      - ``idu_bank_ram.sv``, pin ``ce_in`` of ``u_bundle_buffer.u_bank0_syllable2.u_macro``
      - Chip enable of that one macro stuck at 1
@@ -45,8 +48,9 @@ Proof of mutant 1
 -----------------
 
 ``make mutant-proof`` runs ``scripts/mutant_proof.py``, which takes each survivor
-listed in ``tests/formal/mutants.json``. For each revision it copies the RTL (the
-final one with ``eco/final.patch``), writes the mutated module as
+listed in ``tests/formal/mutants.json``. For each revision it copies the RTL and
+applies the revision's patches as ``make final-rtl`` does (``eco/final.patch`` for
+final, then ``eco/eco1.patch`` for eco1), writes the mutated module as
 ``idu_dispersal_mutant`` and synthesizes two gate netlists of the dispersal loop in
 ``tests/formal/dispersal_loop.sv`` with Yosys: the window queues and dispersal control
 wired as in ``idu``, once with each version. The netlists keep the module hierarchy
@@ -65,6 +69,13 @@ versions different at once (``advance_count[5]`` first). The rest of ``idu`` is 
 same in both versions and meets the loop only at these ports, so the block's outputs
 are the same from reset on.
 
+In eco1 the dispersal control has one more input, ``a_on_m_enable`` (CTRL bit 4). The
+script defines ``A_ON_M_ENABLE`` when the copied RTL declares that input, and the loop
+then takes it as a port, free in every cycle like the others. In the block it is a
+register that only a CTRL write changes, so the proof covers every sequence that the
+block can give it. The input changes only which syllables find no port, and the
+argument above does not depend on that.
+
 .. list-table::
    :header-rows: 1
 
@@ -73,21 +84,29 @@ are the same from reset on.
      - Equivalence
      - Result
    * - base
-     - 24,192 and 24,197, 5 s
-     - 72 s, equal
-     - PROVED
-   * - final
-     - 24,649 and 24,654, 7 s
+     - 24,192 and 24,197, 6 s
      - 76 s, equal
      - PROVED
+   * - final
+     - 24,649 and 24,654, 8 s
+     - 77 s, equal
+     - PROVED
+   * - eco1
+     - 24,682 and 24,687, 6 s
+     - 74 s, equal
+     - PROVED
 
-The whole target took 2 min 41 s with 4 threads. Over three runs the checks took 66
-to 77 s. The lines that matter, for each revision::
+The whole target took 4 min 7 s with 4 threads, on a machine that other jobs kept at
+a load of 10 to 20. With two revisions it had taken 2 min 41 s, and over three runs
+the checks took 66 to 77 s. The lines that matter, for each revision::
 
-   mutant-proof:   netlists of 24192 and 24197 cells in 5 s, in .../base/dispersal-thread2-position5
+   mutant-proof: eco1 dispersal-thread2-position5: thread 2, position 5: count > 1 read as count > 0
+   mutant-proof:   free inputs of this revision: a_on_m_enable
+   mutant-proof:   netlists of 24682 and 24687 cells in 6 s, in .../eco1/dispersal-thread2-position5
    mutant-proof:   proving equivalence from 2 reset cycles, budget 1200 s, 4 threads
-   mutant-proof:   EQUAL from reset on in 72 s, log in .../base/dispersal-thread2-position5/equivalence.log
+   mutant-proof:   EQUAL from reset on in 74 s, log in .../eco1/dispersal-thread2-position5/equivalence.log
    mutant-proof:   PROVED
+   mutant-proof: every mutant proved
 
 The first netlists were flat, or mapped by ABC. On flat netlists the base survivor's
 check ended without an answer after about 9 minutes. On netlists mapped by ABC the base
@@ -120,13 +139,20 @@ survivor) shows that the proof fails where it should::
 
    make mutant-proof MUTANTS=dispersal-thread2-position3 BUILD=build/ci/mutant-bad
 
-The check finds a difference in both revisions and writes its trace
-(``equivalence/difference.vcd``). The target took 20 s and exits with status 2 from
+The check finds a difference in every revision and writes its trace
+(``equivalence/difference.vcd``). The target took 29 s and exits with status 2 from
 make::
 
    mutant-proof:   DIFFERS from reset on in 1 s, first at advance_start[4], frame 14, log in .../base/dispersal-thread2-position3/equivalence.log
-   mutant-proof:   DIFFERS from reset on in 8 s, first at advance_count[4], frame 1306, log in .../final/dispersal-thread2-position3/equivalence.log
-   mutant-proof: FAILED: base dispersal-thread2-position3, final dispersal-thread2-position3
+   mutant-proof:   DIFFERS from reset on in 9 s, first at advance_count[4], frame 1306, log in .../final/dispersal-thread2-position3/equivalence.log
+   mutant-proof:   DIFFERS from reset on in 1 s, first at advance_start[4], frame 10, log in .../eco1/dispersal-thread2-position3/equivalence.log
+   mutant-proof: FAILED: base dispersal-thread2-position3, final dispersal-thread2-position3, eco1 dispersal-thread2-position3
+
+CI counts the ``DIFFERS`` lines and needs one for each revision.
+
+Without the define, the eco1 loop does not elaborate (``could not find connection
+for implicit named port 'a_on_m_enable'``), so a revision whose input the script
+misses fails the proof.
 
 The testbench, built in Verilator on a mutated copy of the base RTL, fails the
 ``latency`` and ``random`` runs on this mutant (``MISMATCH cycle 772 port i0 valid
@@ -163,7 +189,8 @@ the mutant stays argued, unproven.
 What was not checked
 --------------------
 
-Only the default draw of each revision was run. The survivors of other draws that the
+Only the default draw of each revision was run. The testbench runs on the position-3
+mutant were made on the base RTL only. The survivors of other draws that the
 README lists (the L and X pair check in slot 0, and the M-port count for slot 2) were
 not run again. They depend on which classes predecode writes into the buffer, so the
 dispersal loop with free window entries cannot prove them.

@@ -64,7 +64,7 @@ mutant_proof_fails() {
   make mutant-proof MUTANTS=dispersal-thread2-position3 BUILD=build/ci/mutant-bad > "$log" 2>&1
   local status=$?
   grep '^mutant-proof' "$log"
-  [ "$status" -ne 0 ] && [ "$(grep -c '^mutant-proof:   DIFFERS from reset on' "$log")" -eq 2 ]
+  [ "$status" -ne 0 ] && [ "$(grep -c '^mutant-proof:   DIFFERS from reset on' "$log")" -eq 3 ]
 }
 step mutant-proof-fails mutant_proof_fails
 

@@ -13,7 +13,11 @@ import time
 
 ROOT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
 TABLE = os.path.join(ROOT, "tests", "formal", "mutants.json")
-FINAL_PATCH = os.path.join(ROOT, "eco", "final.patch")
+PATCHES = {
+    "base": [],
+    "final": ["eco/final.patch"],
+    "eco1": ["eco/final.patch", "eco/eco1.patch"],
+}
 EQUIVALENCE = os.path.join(ROOT, "tools", "mutant_equiv.sh")
 
 # The shortest reset at the pin keeps every unit in reset for two cycles
@@ -41,16 +45,33 @@ def run(command, log, cwd, limit=None, environment=None):
 # Sources
 
 def prepare_rtl(revision, folder):
-    """Copy the RTL of a revision, the final one patched as the Makefile does."""
+    """Copy the RTL of a revision, patched in the Makefile's order."""
     rtl = os.path.join(folder, "rtl")
     shutil.rmtree(rtl, ignore_errors=True)
     shutil.copytree(os.path.join(ROOT, "rtl"), rtl)
-    if revision == "final":
-        with open(FINAL_PATCH) as patch:
+    for name in PATCHES[revision]:
+        with open(os.path.join(ROOT, name)) as patch:
             result = subprocess.run(["patch", "-s", "-p1", "-d", folder], stdin=patch)
         if result.returncode != 0:
-            raise ProofError("eco/final.patch does not apply")
+            raise ProofError("%s does not apply" % name)
     return rtl
+
+
+def optional_defines(scope, rtl):
+    """Name the optional inputs that this revision's RTL declares, in capitals.
+
+    The harness declares such an input only under that define, so that the older
+    revisions keep their netlists without a port that drives nothing.
+    """
+    defines = []
+    for name in scope.get("optional_inputs", []):
+        declaration = re.compile(r"\binput\s+logic\s+(\[[^\]]*\]\s*)?%s\b" % re.escape(name))
+        for file in scope["rtl"]:
+            with open(os.path.join(rtl, file)) as handle:
+                if declaration.search(handle.read()):
+                    defines.append(name.upper())
+                    break
+    return defines
 
 
 def write_mutant(rtl, mutant, folder):
@@ -80,7 +101,7 @@ def write_mutant(rtl, mutant, folder):
 # to 0 on both sides, since equivalence refuses an x on a mux input.
 SIDE_SCRIPT = """\
 read_liberty -lib {library}
-read_slang --keep-hierarchy -G MUTANT={flag} --top {scope} {files}
+read_slang --keep-hierarchy -G MUTANT={flag}{defines} --top {scope} {files}
 hierarchy -check -top {scope}
 synth -noabc -top {scope}
 setundef -zero
@@ -90,10 +111,11 @@ write_verilog -noattr -noexpr {side}.v
 """
 
 
-def build_side(side, flag, scope, files, library, folder, limit):
+def build_side(side, flag, scope, files, defines, library, folder, limit):
     script = os.path.join(folder, "%s.ys" % side)
     with open(script, "w") as handle:
-        handle.write(SIDE_SCRIPT.format(library=library, flag=flag, scope=scope, files=" ".join(files), side=side))
+        handle.write(SIDE_SCRIPT.format(library=library, flag=flag, defines="".join(" -D " + name for name in defines),
+                                        scope=scope, files=" ".join(files), side=side))
     log = os.path.join(folder, "%s.log" % side)
     status = run(["yosys", "-s", script], log, folder, limit)
     if status != 0:
@@ -116,12 +138,15 @@ def prove(mutant, revision, out, library, limit, threads):
     mutated_source = write_mutant(rtl, mutant, folder)
     harness = os.path.join(ROOT, scope["harness"])
     files = [os.path.join(rtl, name) for name in scope["rtl"]] + [harness]
+    defines = optional_defines(scope, rtl)
     print("mutant-proof: %s %s: %s" % (revision, mutant["name"], mutant["change"]), flush=True)
+    if defines:
+        print("mutant-proof:   free inputs of this revision: %s" % ", ".join(name.lower() for name in defines), flush=True)
 
     # Build both sides
     start = time.time()
-    original, original_cells = build_side("original", 0, mutant["scope"], files, library, folder, limit)
-    mutated, mutant_cells = build_side("mutant", 1, mutant["scope"], files + [mutated_source], library, folder, limit)
+    original, original_cells = build_side("original", 0, mutant["scope"], files, defines, library, folder, limit)
+    mutated, mutant_cells = build_side("mutant", 1, mutant["scope"], files + [mutated_source], defines, library, folder, limit)
     print("mutant-proof:   netlists of %d and %d cells in %.0f s, in %s" % (original_cells, mutant_cells, time.time() - start,
                                                                         folder), flush=True)
 
@@ -171,7 +196,7 @@ def clock_gate_library():
 
 def main():
     parser = argparse.ArgumentParser(description="Prove that mutants of the RTL change no output from reset on.")
-    parser.add_argument("--revision", choices=("base", "final"), action="append")
+    parser.add_argument("--revision", choices=sorted(PATCHES), action="append")
     parser.add_argument("--mutant", action="append", help="a mutant of tests/formal/mutants.json (default: every survivor)")
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "mutant-proof"))
     parser.add_argument("--limit", type=int, default=1200, help="wall-clock seconds for each proof")
@@ -189,7 +214,7 @@ def main():
         chosen = [known[name] for name in arguments.mutant]
     else:
         chosen = [mutant for mutant in table["mutants"] if mutant["survivor"]]
-    revisions = arguments.revision or ["base", "final"]
+    revisions = arguments.revision or list(PATCHES)
     if not arguments.liberty or not os.path.isfile(arguments.liberty):
         print("mutant-proof: FAILED: no Liberty of the clock gate (%s)" % (arguments.liberty or "give --liberty"))
         return 1

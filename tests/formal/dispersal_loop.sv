@@ -2,7 +2,9 @@
 
 // The window queues and dispersal control, wired as in idu, with the original
 // dispersal control or its mutated copy. The mutated copy is the module
-// idu_dispersal_mutant, which the proof script writes.
+// idu_dispersal_mutant, which the proof script writes. The proof script defines
+// A_ON_M_ENABLE for a revision whose dispersal control has that input (eco1), and
+// the input is then free in every cycle like the others.
 module dispersal_loop
   import idu_pkg::*;
 #(
@@ -14,6 +16,9 @@ module dispersal_loop
   input  logic                              reset_dispersal_n,
   input  logic                              scan_en,
   input  logic [THREADS-1:0]                thread_enable,
+`ifdef A_ON_M_ENABLE
+  input  logic                              a_on_m_enable,
+`endif
   input  logic                              r1_valid,
   input  logic [THREAD_W-1:0]               r1_thread,
   input  logic [1:0]                        r1_count,
