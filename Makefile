@@ -226,7 +226,7 @@ model-test:
 	python3 -m unittest discover -s model -p 'test_*.py'
 
 # Proofs that mutants of tests/formal/mutants.json change no output from reset on,
-# in both revisions: every survivor, or the mutants named in MUTANTS
+# in the three revisions: every survivor, or the mutants named in MUTANTS
 MUTANTS ?=
 .PHONY: mutant-proof
 mutant-proof:

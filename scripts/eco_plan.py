@@ -119,6 +119,17 @@ def pick(found, signal, sign, required=True):
     return nets[0]
 
 
+# Pick the copy of a signal to tap for a spare group: one driven by logic or a
+# repeater rather than straight by a flop, then the nearest
+def tap(found, layout, signal, sign, group):
+    nets = [entry for entry in found[signal] if entry["sign"] == sign]
+    if not nets:
+        raise PlanError(f"no net carries {'' if sign == '+' else 'the complement of '}{signal}")
+    centre = layout.centre(group)
+    return layout.name(min(nets, key=lambda entry: (layout.sequential(layout.name(entry["driver"])),
+                                                    math.dist(layout.place(entry["driver"]), centre)))["net"])
+
+
 def root(found, signal):
     entry = pick(found, signal, "+")
     if is_repeater(entry["cell"]):
@@ -282,18 +293,18 @@ def make_plan(found, layout):
         gated |= {net for net, connections in layout.design.nets.items() if (registers[0], "CLK") in connections}
     if len(gated) != 1:
         raise PlanError(f"the CTRL flops hang on {len(gated)} clock nets, where one gated clock was expected")
-    reset = name(pick(found, "u_config.reset_n", "+")["net"])
-    in_reset = name(pick(found, "u_config.reset_n", "-")["net"])
-    data_n = name(pick(found, "u_config.config_data[4]", "-")["net"])
+    in_reset = tap(found, layout, "u_config.reset_n", "-", "config0")
+    data_n = tap(found, layout, "u_config.config_data[4]", "-", "config0")
     plan.connect(flop, "CLK", gated.pop())
     plan.gate("config0", "nor2", [in_reset, data_n], "eco1_bit4_next")
     plan.connect(flop, "D", "eco1_bit4_next")
 
     # Read-back of bit 4 and the new ID bit 0, on the response register's next state
     plan.comment("CTRL bit 4 and ID bit 0 read back")
-    answer = name(pick(found, "u_config.read_valid & u_config.reset_entry_n", "+")["net"])
-    address_ctrl = name(pick(found, "u_config.config_address == 1", "+")["net"])
-    address_id_n = name(pick(found, "u_config.config_address == 0", "-")["net"])
+    reset = tap(found, layout, "u_config.reset_n", "+", "config1")
+    answer = tap(found, layout, "u_config.read_valid & u_config.reset_entry_n", "+", "config1")
+    address_ctrl = tap(found, layout, "u_config.config_address == 1", "+", "config1")
+    address_id_n = tap(found, layout, "u_config.config_address == 0", "-", "config0")
     next4 = name(root(found, "next(u_config.resp_data[4])")["net"])
     next0_n = name(pick(found, "next(u_config.resp_data[0])", "-")["net"])
     plan.gate("config1", "inv", [bit_low], "eco1_a_on_m")
