@@ -120,14 +120,29 @@ def pick(found, signal, sign, required=True):
 
 
 # Pick the copy of a signal to tap for a spare group: one driven by logic or a
-# repeater rather than straight by a flop, then the nearest
-def tap(found, layout, signal, sign, group):
+# repeater rather than straight by a flop, then the nearest. A copy driven from
+# farther than TAP_REACH_UM goes through a spare buffer beside its driver, so that the
+# long wire does not load the driver and its other loads.
+TAP_REACH_UM = 15.0
+
+
+def tap(found, layout, plan, signal, sign, group):
     nets = [entry for entry in found[signal] if entry["sign"] == sign]
     if not nets:
         raise PlanError(f"no net carries {'' if sign == '+' else 'the complement of '}{signal}")
     centre = layout.centre(group)
-    return layout.name(min(nets, key=lambda entry: (layout.sequential(layout.name(entry["driver"])),
-                                                    math.dist(layout.place(entry["driver"]), centre)))["net"])
+    entry = min(nets, key=lambda entry: (layout.sequential(layout.name(entry["driver"])),
+                                         math.dist(layout.place(entry["driver"]), centre)))
+    net = layout.name(entry["net"])
+    driver = layout.place(entry["driver"])
+    if math.dist(driver, centre) <= TAP_REACH_UM:
+        return net
+    buffered = f"eco1_tap_{len(plan.taps)}"
+    plan.taps.append(buffered)
+    plan.comment(f"{signal}{'' if sign == '+' else ' inverted'} buffered beside its driver, "
+                 f"{math.dist(driver, centre):.1f} um from {group}")
+    plan.gate(plan.nearest(driver, ["buf"]), "buf", [net], buffered)
+    return buffered
 
 
 def root(found, signal):
@@ -205,6 +220,7 @@ class Plan:
         self.lines = []
         self.taken = set()
         self.used = {}
+        self.taps = []
 
     def comment(self, text):
         self.lines.append(f"# {text}")
@@ -293,18 +309,18 @@ def make_plan(found, layout):
         gated |= {net for net, connections in layout.design.nets.items() if (registers[0], "CLK") in connections}
     if len(gated) != 1:
         raise PlanError(f"the CTRL flops hang on {len(gated)} clock nets, where one gated clock was expected")
-    in_reset = tap(found, layout, "u_config.reset_n", "-", "config0")
-    data_n = tap(found, layout, "u_config.config_data[4]", "-", "config0")
+    in_reset = tap(found, layout, plan, "u_config.reset_n", "-", "config0")
+    data_n = tap(found, layout, plan, "u_config.config_data[4]", "-", "config0")
     plan.connect(flop, "CLK", gated.pop())
     plan.gate("config0", "nor2", [in_reset, data_n], "eco1_bit4_next")
     plan.connect(flop, "D", "eco1_bit4_next")
 
     # Read-back of bit 4 and the new ID bit 0, on the response register's next state
     plan.comment("CTRL bit 4 and ID bit 0 read back")
-    reset = tap(found, layout, "u_config.reset_n", "+", "config1")
-    answer = tap(found, layout, "u_config.read_valid & u_config.reset_entry_n", "+", "config1")
-    address_ctrl = tap(found, layout, "u_config.config_address == 1", "+", "config1")
-    address_id_n = tap(found, layout, "u_config.config_address == 0", "-", "config0")
+    reset = tap(found, layout, plan, "u_config.reset_n", "+", "config1")
+    answer = tap(found, layout, plan, "u_config.read_valid & u_config.reset_entry_n", "+", "config1")
+    address_ctrl = tap(found, layout, plan, "u_config.config_address == 1", "+", "config1")
+    address_id_n = tap(found, layout, plan, "u_config.config_address == 0", "-", "config0")
     next4 = name(root(found, "next(u_config.resp_data[4])")["net"])
     next0_n = name(pick(found, "next(u_config.resp_data[0])", "-")["net"])
     plan.gate("config1", "inv", [bit_low], "eco1_a_on_m")
