@@ -1,12 +1,13 @@
 Design review
 =============
 
-The plan was reviewed twice before its RTL was written, each time from the
-requirements and the plan alone. Every finding below was worked out by reading, with a
+The plan was reviewed twice before its RTL was written, and its section on release 1.1
+once more before that work began, each time from the requirements and the plan alone. Every finding below was worked out by reading, with a
 concrete failing case; the fix went into the plan and the specification
 (``interface.rst``), and the last column names the test or run that covers it. Tests
 are the testbench runs of ``tb/idu_tb.sv`` (``+test=NAME``), replayed from the
-reference model's cases in ``tests/cases``. Runs are recorded in ``runs/``.
+reference model's cases in ``tests/cases`` (those of eco1 in ``tests/cases/eco1``).
+Runs are recorded in ``runs/``.
 
 First review
 ------------
@@ -179,3 +180,64 @@ Second review
      - Each bundle transfers alone on its valid bit and its thread's ready, and a high
        ready leaves room for two bundles of that thread.
      - ``random``, ``wrap``
+
+Release 1.1 review
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Gated at predecode, the bit left every bundle already in the buffer and window on
+       the old rule: with the bit written while thread 0's buffer is full, an MII bundle
+       of three A-type adds still sent slot 2 to M0 in the first group after the write.
+       The stored word also has no spare code for "A-type, I ports only".
+     - serious
+     - The bit acts in D0, where an A syllable is counted as an I syllable while it is
+       0, in the patch and in the metal change alike. The slack there was measured on
+       the start before the spare groups were chosen.
+     - ``atype`` of eco1 (bit 4 written 72 times over windows and buffers full of
+       A-type bundles, at every offset from a group split), equivalence of the eco1
+       layout with the eco1 RTL
+   * - E2
+     - With a reset value meaning "use on", a reset alone in mid-traffic turned the
+       unapproved use back on, and the first MII bundle after reset sent an add to M0
+       before any configuration packet could arrive.
+     - moderate
+     - Bit 4 means "A-type on M ports enabled" and resets to 0, so every reset leaves
+       eco1 behaving as the base until software sets it.
+     - ``reset`` of eco1 (three resets with the bit set, then an MII bundle of A-type
+       syllables as the first fill), four-state run of the eco1 RTL and layout
+   * - E3
+     - Spare flops with SI and SE tied sat on no chain, so base and final with spares
+       broke full scan and the chain check, and the ECO would have had to edit a chain
+       and mend its shift hold.
+     - moderate
+     - Spare flops are stitched into the chains like every other flop, with only D
+       tied; the ECO moves D (and here the clock pin) only.
+     - Floorplan check (chains) and scan shift run of all three revisions
+   * - E4
+     - The fallback of an all-layer change for a missed metal-only attempt fails the
+       ECO's own frozen base layers by construction, so its sign-off could never pass,
+       and it would need new base masks.
+     - moderate
+     - No fallback: a target missed by three well-founded attempts stays in
+       ``signoff/pending`` with its best figure and cause. Risk is cut ahead by spare
+       groups beside the A-type eligibility logic and a slack check there on the start.
+     - ``make eligibility-slack`` on release 1.0's final layout (+44.9 ps), recorded in
+       ``runs/eco1.rst`` before the groups were placed
+   * - E5
+     - The start is rebuilt by make, so a changed tool or setting would give a new
+       start, a base-layer check would pass against it, and the new metal would not fit
+       the released base layers.
+     - moderate
+     - The ECO stage first checks that the rebuilt start's base layers hash to the value
+       recorded from the released final layout (``eco/eco1.start``), and fails otherwise.
+     - The hash check, failing on a start with one cell moved (CI step
+       ``eco-start-fails``, and once on the ECO stage itself in ``runs/eco1.rst``)

@@ -1,20 +1,22 @@
 Integration notes
 =================
 
-``idu`` is delivered as one hardened block for each core, in one outline for both
-revisions. You build every view from a checkout with ``make flow`` (base) or
-``make flow REVISION=final``. The views of the final revision are written under
-``build/revision-final`` instead of ``build``.
+``idu`` is delivered as one hardened block for each core, in one outline for its three
+revisions: the base, the final, and eco1, the final revision's layout with the
+metal-only ECO 1 (`Spare cells and ECO 1`_). You build every view from a checkout with
+``make flow`` (base), ``make flow REVISION=final`` or ``make flow REVISION=eco1``. The
+views of the final revision are written under ``build/revision-final`` and those of eco1
+under ``build/revision-eco1`` instead of ``build``.
 
 Views
 -----
 
-``make handoff`` collects the views of both revisions from the final stage into
-``build/handoff/base/`` and ``build/handoff/final/`` and checks them, and
-``make handoff REVISION=final`` does one revision. The target reads what ``make flow``
+``make handoff`` collects the views of the three revisions from the final stage into
+``build/handoff/base/``, ``build/handoff/final/`` and ``build/handoff/eco1/`` and checks
+them, and ``make handoff REVISION=final`` does one revision. The target reads what ``make flow``
 wrote and stops if a file of the final stage is missing. It writes only the shift-mode
 constraints itself. ``BUILD=<folder>`` points it at another build folder, inside which
-the final revision's build is ``revision-final``. Each folder holds the files below and
+the later revisions' builds are ``revision-final`` and ``revision-eco1``. Each folder holds the files below and
 ``manifest.csv``, which gives every file's revision, corner, mode, size, SHA-256 and how
 it was made.
 
@@ -212,9 +214,10 @@ Signal routing stays on M1 to M7. The supply pins are the M9 straps, 1.6 um wide
 10.8 um pitch, VDD and VSS alternating. You must feed every M9 strap, because the IR
 drop of the block was judged with each strap fed over its whole length.
 
-``make same-outline`` compares the DEFs of both revisions (die, rows, macros and
-every pin), and the sign-off configuration holds the final revision's ports, pins, pin
-order and outline to the base's layout.
+``make same-outline`` compares the DEFs of the final and eco1 revisions with the base's
+(die, rows, macros and every pin). The sign-off configuration holds the final revision's
+ports, pins, pin order and outline to the base's layout, and eco1's base layers, ports,
+pins, pin order and outline to the final revision's.
 
 Clock
 -----
@@ -265,7 +268,45 @@ carry 380 ps of budget outside the block.
 Power
 -----
 
-At the sustained four-thread workload and 1.05 GHz, the base draws about 161 mW at TT,
-of which 133 mW is in the macros by their Liberty view and the 1.2 mW a macro that the
-specification adds. The worst static drop is 1.35% on VDD and 1.25% on VSS, against a
-limit of 3% for this level alone. The chip's own grid drop adds to it.
+At the sustained four-thread workload and 1.05 GHz, the base draws about 161 mW at TT
+(sign-off power of the release 1.1 run). The split is below. The macro share is an
+estimate, because the kit's macro view is typical-only and the macro has no layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - mW
+   * - Macros, 32 x 4.17 mW: the kit's typical Liberty (2.97 mW a macro) and the
+       1.2 mW a macro that the specification adds
+     - 133.3 (estimate)
+   * - Clock tree
+     - 4.8
+   * - Flops and clock gates
+     - 10.4
+   * - Logic
+     - 12.8
+
+The static IR drop takes each cell's power from the same run, so each macro draws its
+4.17 mW there too, not the 1.2 mW alone. The worst drop is 1.35% on VDD and 1.25% on
+VSS, against a limit of 3% for this level alone. The chip's own grid drop adds to it.
+
+Spare cells and ECO 1
+---------------------
+
+Both layouts carry 60 groups of spare cells (720 cells), named ``spare_<group>_<kind>``
+and listed in the plan (Spare cells). Their gates and tie cells are under dont_touch,
+and their flops are on the clock tree and the scan chains. Keep them in every
+chip-level netlist and leave their names alone, because a later metal change finds them
+by name.
+
+Eco1 is the final revision with ECO 1, a change of metal and vias alone: every cell of
+eco1 stands where the final revision placed it, with the same master and orientation,
+and its pins, outline and ports are the final revision's. It adds ``CTRL`` bit 4 (A-type
+on M ports enabled) and reads ``ID`` as 0x49445503. Bit 4 is 0 after every reset, and
+eco1 then assigns ports as the base revision does. To get the final revision's port
+assignment, software writes ``CTRL`` with bit 4 set after every reset, for example
+0x1F to enable all four threads, before the first bundle that should use an M port.
+The write takes effect at the end of the cycle in which it is performed, and every group
+dispersed after that uses the new rule, whatever the buffer and window hold. Bits 3:0
+keep their meaning and their reset value of 0xF.

@@ -353,3 +353,164 @@ The RTL of both revisions is frozen at the outline above: die 198.72 x 99.36 um
 revisions met timing at SS after detailed routing in this outline before it was frozen.
 From here on, an RTL change needs a reason from a report, a review or a failing test,
 and the final revision stays a patch on the frozen base (``eco/final.patch``).
+
+Release 1.1: spare cells and ECO 1
+----------------------------------
+
+The final revision lets an A syllable take a free M port, which needs ALU support in
+the memory units that has not been approved. Eco1 gives software a switch for that use,
+``CTRL`` bit 4, as a metal-only change of the final revision's routed layout, so that
+the switch costs no new base layers. Both revisions carry spare cells for it. The
+behaviour at the ports is in ``interface.rst`` (Port assignment, Configuration).
+
+Where the bit acts
+~~~~~~~~~~~~~~~~~~
+
+The bit is read in D0, where the group is split, and never at predecode, because the
+stored predecode of bundles already in the buffer cannot change and has no spare code.
+While it is 0, an A syllable is counted as an I syllable by the split, so it finds no
+port once both I ports are taken and ends the group before itself, as in the base. The
+M request and the M leg select need no gate of their own: with the bit at 0 the group
+ends ahead of the first A syllable that would have asked for an M port, and D1 takes
+each lane's port from the group it is given, so a group split while the bit was 1
+keeps its ports.
+
+The synthesized final netlist has no net for an A syllable's M request or for the
+no-port test, because synthesis folds the A term into the I-port count and the split.
+What stands as a net of its own, in every thread, is the I-port request of positions
+2 to 4 (``is_i``) and the three class bits of each position. The change uses those:
+
+* Positions 2 to 4 take ``is_i | (A & ~bit)`` in place of ``is_i`` (two NAND2, an
+  inverter and an OAI22).
+* Position 5 has no I-port request of its own, so the class bits that reach its split
+  read A as I while the bit is 0 (NOR2, NAND2, inverter, OAI22 and AOI22, and
+  inverters where a polarity is missing). The raw bits still reach the class that D1
+  registers and issues.
+* Positions 0 and 1 never have two I ports taken ahead of them.
+
+``eco/eco1.patch`` writes the same change (``i_only`` in ``idu_dispersal.sv``), so that
+equivalence compares like with like. The bit is a spare flop on the CTRL register's
+clock-gate branch, so it loads ``reset_n & config_data[4]`` on a CTRL write or in reset,
+as the RTL has it.
+
+Spare cells
+~~~~~~~~~~~
+
+Each group holds these cells, named ``spare_<group>_<kind>`` with a suffix ``_0`` or
+``_1`` where a kind appears twice:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+   * - ``nand2``, ``nor2``, ``inv``
+     - ``NAND2x1``, ``NOR2x1``, ``INVx1``
+     - 2 each
+   * - ``aoi22``, ``oai22``
+     - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+   * - ``buf``, ``delay``
+     - ``BUFx2``, ``HB1xp67`` (hold delay)
+     - 1 each
+   * - ``flop``
+     - ``SDFHx1`` (LVT)
+     - 1
+   * - ``tie``
+     - ``TIELOx1`` (LVT)
+     - 1
+
+Every gate input and the flop's D hang on the group's tie cell. The gates and the tie
+cell are held by dont_touch. The flops are left free, so that the tree builder takes
+them as sinks, and they are stitched into the scan chains like every other flop, so
+full scan holds in every revision and the change never edits a chain.
+
+The groups are placed by query after global placement, ahead of stitching:
+
+* A grid over the core, 10 columns by 5 rows (19.7 x 19.4 um). The 8 grid points that
+  fall on a macro or its halo are left out, which leaves 42 groups in LVT.
+* Four groups a thread beside the A-type eligibility logic, in SLVT, because the
+  dispersal loop is the worst path class. The placement stage takes the cells outside
+  the window within four levels of logic after the thread's window class bits, splits
+  them in four along the longer side of their extent and puts a group at the centre of
+  each part. Four a thread is one for each position that the change takes. With one a
+  lane (six in all), the change had to take gates from the grid 15 to 40 um away and
+  missed setup by 141 ps (``runs/eco1.rst``).
+* Two groups beside the configuration unit, in LVT, for the bit's flop and its read-back.
+
+The 60 groups hold 720 cells. The derived bound is that every standard-cell site lies
+within 25 um of a spare of each kind. The grid alone gives 13.8 um in open rows, and the
+largest distances, 22 to 24 um, lie at the corners of the core and beside the macro
+block, where grid points fall on macros. The floorplan check counts the spares by kind
+and measures this distance on the routed layout.
+
+.. list-table:: Cost of the spares (sign-off figures, release 1.0 against release 1.1)
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Final
+   * - Placed utilization
+     - 53.2% to 53.6%
+     - 53.5% to 53.9%
+   * - Cells of the layout
+     - 720 more
+     - 720 more
+
+The power at TT and the slack of each revision are in ``runs/spare-cells.rst``.
+
+ECO flow
+~~~~~~~~
+
+The start is the final revision's routed layout of this release, rebuilt by
+``make flow REVISION=final``. Because make rebuilds the start, the ECO stage first hashes
+its base layers (every cell with its master, place and orientation, fill included) and
+compares the hash with ``eco/eco1.start``, recorded from the released final layout. It
+stops on any difference, because metal drawn on another start would fit no mask that was
+made.
+
+The change is ``eco/eco1.changes``, a list of new nets and pins moved from net to net,
+which ``scripts/eco_plan.py`` generates from the start (``make eco-plan``). It finds the
+nets above by simulating the routed netlist and the final RTL from the same random
+register states (``scripts/eco_nets.py``), gives each position the nearest free lane
+group, and checks the changed netlist against the eco1 RTL by the same simulation before
+anything is routed. The ECO stage applies the list to the routed database and refuses
+any cell added, removed, moved, resized or turned, routes the touched nets again
+incrementally, checks the routes and antennas, and extracts. The final stage then writes
+the GDS and views as for the other revisions. Hold at FF would be mended with the spare
+buffers and delay cells alone, and needed no mending.
+
+The change reads the loop where the slack is least at position 2. Before the spare groups
+were chosen, the worst setup slack at SS through the nets that it reads was +44.9 ps on
+release 1.0's routed final layout (thread 3, position 2; ``make eligibility-slack``).
+Two SLVT gate levels with a few um of wire take about 20 ps of that.
+
+.. list-table:: ECO 1 targets
+   :header-rows: 1
+
+   * - Target
+     - Bound
+     - Check
+   * - Base layers
+     - Hash equal to ``eco/eco1.start``, no cell line changed
+     - ECO stage, ``make eco-targets``, sign-off ``frozen``
+   * - Spare cells used, by kind
+     - Reported; only spares take new logic
+     - ``make eco-targets``
+   * - Nets changed
+     - No net removed
+     - ``make eco-targets``
+   * - Layers whose wires changed
+     - M1 to M7 and their vias only
+     - ``make eco-targets``
+   * - Pins, pin order, outline, ports
+     - Those of the start
+     - Sign-off ``frozen``, ``make same-outline``
+   * - Function
+     - Equal to the synthesized eco1 RTL
+     - Sign-off ``equiv``, ``make equivalence``
+
+A target that three well-founded metal-only attempts miss stays in ``signoff/pending``
+with its best figure and cause. No change of the base layers stands in, because new base
+layers are what the ECO exists to avoid.

@@ -2,30 +2,47 @@ name,figure,value
 idu-base,bench_bundles_per_cycle,2
 idu-base,bench_decode_lanes,6
 idu-base,bundles_per_cycle_per_three_lanes,1
-idu-base,cell_area_um2,8602.89
+idu-base,cell_area_um2,8699.13
 idu-base,core_area_um2,19105.6
 idu-base,die_area_um2,19744.8
 idu-base,excepted_endpoints,0
 idu-base,exceptions,2
-idu-base,hold_slack_ns,0.004836
+idu-base,hold_slack_ns,0.004931
 idu-base,period_ns,0.952
-idu-base,power_mw,161.184
-idu-base,setup_slack_ns,0.056823
+idu-base,power_mw,161.347
+idu-base,setup_slack_ns,0.053669
 idu-base,synth_cells,45114
-idu-base,timed_endpoints,49022
-idu-base,wire_length_um,524657
+idu-base,timed_endpoints,49142
+idu-base,wire_length_um,524920
+idu-eco1,bench_bundles_per_cycle,2
+idu-eco1,bench_bundles_per_cycle_a_on_m_off,2
+idu-eco1,bench_bundles_per_cycle_a_on_m_on,2
+idu-eco1,bench_decode_lanes,6
+idu-eco1,bundles_per_cycle_per_three_lanes,1
+idu-eco1,cell_area_um2,8761.15
+idu-eco1,core_area_um2,19105.6
+idu-eco1,die_area_um2,19744.8
+idu-eco1,excepted_endpoints,0
+idu-eco1,exceptions,2
+idu-eco1,hold_slack_ns,0.005868
+idu-eco1,period_ns,0.952
+idu-eco1,power_mw,162.298
+idu-eco1,setup_slack_ns,0.02839
+idu-eco1,synth_cells,45317
+idu-eco1,timed_endpoints,49152
+idu-eco1,wire_length_um,541362
 idu-final,bench_bundles_per_cycle,2
 idu-final,bench_decode_lanes,6
 idu-final,bundles_per_cycle_per_three_lanes,1
-idu-final,cell_area_um2,8660.97
+idu-final,cell_area_um2,8761.15
 idu-final,core_area_um2,19105.6
 idu-final,die_area_um2,19744.8
 idu-final,excepted_endpoints,0
 idu-final,exceptions,2
-idu-final,hold_slack_ns,0.006156
+idu-final,hold_slack_ns,0.005868
 idu-final,period_ns,0.952
-idu-final,power_mw,161.626
-idu-final,setup_slack_ns,0.020385
+idu-final,power_mw,162.151
+idu-final,setup_slack_ns,0.026826
 idu-final,synth_cells,45356
-idu-final,timed_endpoints,49030
-idu-final,wire_length_um,535516
+idu-final,timed_endpoints,49150
+idu-final,wire_length_um,540236
