@@ -17,7 +17,7 @@ Before and after
 ----------------
 
 Sign-off figures of release 1.0 (``runs/release-1.0.rst``) against those of
-``make signoff SIGNOFF_RECORD=1`` at commit 843d6c3, which recorded
+``make signoff SIGNOFF_RECORD=1`` at commit bb85595, which recorded
 ``runs/signoff.csv``. Utilization is the placed one from the floorplan check.
 
 .. list-table::
