@@ -170,8 +170,99 @@ decided something stands beside this table.
      - 0
      - 10,218
      - ``signoff.rst``
+   * - trial, 50 spare groups (not committed)
+     - base
+     - sign-off, failed (record: figures moved)
+     - +23.9
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - not read
+     - ``spare-cells.rst``
+   * - trial, 50 spare groups (not committed)
+     - eco1, attempt 1
+     - ECO stage, routed
+     - -141.1
+     - -4,410
+     - +7.1
+     - 0
+     - 0
+     - the final's
+     - ``eco1.rst``
+   * - trial, 60 spare groups (as fa2deab)
+     - base
+     - sign-off, SIGNOFF PASS
+     - +53.7
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 10,243
+     - ``spare-cells.rst``
+   * - trial, 60 spare groups (as fa2deab)
+     - eco1, attempt 2
+     - ECO stage, routed
+     - +27.2
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - the final's
+     - ``eco1.rst``
+   * - 1cda5de
+     - eco1, attempt 2a
+     - sign-off, failed (electrical: slew)
+     - +27.9
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - the final's
+     - ``eco1.rst``
+   * - 843d6c3
+     - eco1, attempt 3
+     - sign-off, electrical and slack only, failed (slew)
+     - +27.6
+     - 0
+     - +5.9
+     - 0
+     - not run
+     - the final's
+     - ``eco1.rst``
+   * - bb85595
+     - base
+     - sign-off, SIGNOFF PASS
+     - +53.7
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 10,243
+     - ``signoff-1.1.rst``
+   * - bb85595
+     - final
+     - sign-off, SIGNOFF PASS
+     - +26.8
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 10,295
+     - ``signoff-1.1.rst``
+   * - bb85595
+     - eco1, attempt 4
+     - sign-off, SIGNOFF PASS
+     - +28.4
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - the final's
+     - ``signoff-1.1.rst``
 
 The area column is taken at placement. The clock tree, hold buffers and repair raise
 the routed base to 10,863 um2 (57% of the core) at commit 7357e7f. Slack in the
 sign-off rows is the sign-off command's, and the flow's routed figures for commit
-38af26c are +51.3 ps (base) and +14.3 ps (final).
+38af26c are +51.3 ps (base) and +14.3 ps (final). Eco1 has no placement of its own, and the
+ECO stage rows give that stage's timing of its extracted routes.
