@@ -91,6 +91,16 @@ Figures
      - SIGNOFF PASS
      - SIGNOFF PASS
 
+Power split
+-----------
+
+The 161.2 mW of the base at TT split as 133.3 mW in the macros, 4.8 mW in the clock
+tree and the rest in flops, clock gates and logic (the sign-off report of this run).
+The macro share is an estimate: 4.17 mW a macro, of which the kit's typical-only
+Liberty gives 2.97 mW and the specification adds 1.2 mW. The static IR drop took the
+same 4.17 mW a macro from the power run, not the 1.2 mW alone. This split was added
+after the release, from the same report; release 1.1 gives it in the README.
+
 Open items
 ----------
 
@@ -111,4 +121,4 @@ Open items
   (``--only drc --seed 2`` and ``--seed 3``) passed on each revision's layout, so up
   to 120 windows were checked, not all 200.
 * The abstract LEF and the mode constraints of the hand-off were checked for presence
-  and kind only.
+  and kind only. Release 1.1 checks both (``doc/integration.rst``).
