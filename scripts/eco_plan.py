@@ -256,16 +256,6 @@ class Plan:
         self.connect(name, pins[-1], output)
         return name
 
-    # Move every load of a net to another net
-    def move_loads(self, net, new_net, keep=()):
-        moved = 0
-        for instance, pin in self.layout.loads.get(self.layout.name(net), []):
-            if (instance, pin) in keep:
-                continue
-            self.connect(instance, pin, new_net)
-            moved += 1
-        return moved
-
     # Nearest grid group with the free kinds; the lane and configuration groups are
     # kept for the changes planned on them
     def nearest(self, place, kinds):
@@ -386,8 +376,8 @@ def make_plan(found, layout):
         places = [entry["place"] for entry in positions if entry["thread"] == thread]
         middle = (sum(x for x, _ in places) / len(places), sum(y for _, y in places) / len(places))
         group = min(own, key=lambda candidate: math.dist(layout.centre(candidate), middle))
-        thread_bit[thread] = plan.gate(group, "buf", ["eco1_a_on_m_n"], f"eco1_t{thread}_a_on_m_n") and \
-            f"eco1_t{thread}_a_on_m_n"
+        thread_bit[thread] = f"eco1_t{thread}_a_on_m_n"
+        plan.gate(group, "buf", ["eco1_a_on_m_n"], thread_bit[thread])
 
     # Give a position the polarity of a class bit that its netlist lacks
     def polarity(entry, group, label, bit, sign, reserve=0):
