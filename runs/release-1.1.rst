@@ -2,9 +2,10 @@ Release 1.1
 ===========
 
 Release 1.1 of Levice-IDU is commit 709c819: the base and final revisions with spare
-cells, and eco1, the final revision's layout with ECO 1. The commits after it, up to the
-one that adds this record, change run records and documents alone
-(``git diff --stat 709c819``), none of which the flow or the sign-off command reads.
+cells, and eco1, the final revision's layout with ECO 1. The commits after it change run records, documents and
+the form of the ECO plan script (``git diff --stat 709c819``). The flow and the
+sign-off command read none of them, and the plan script still writes the same
+``eco/eco1.changes``.
 
 Run
 ---
@@ -98,6 +99,8 @@ Open items
   unobservable, not proved. The position-5 survivor is proved in all three revisions
   (``mutant-proof.rst``).
 * The scan ports' chain ends stand up to 184 um from their pins (plan exemption).
-* The sign-off command's DRC checks 40 of the die's 200 windows a run; no other draw was
-  run for release 1.1.
+* The sign-off command's DRC checks 40 of the die's 200 windows a run. Two more draws
+  (``--only drc --seed 2`` and ``--seed 3``, on the release run's layouts) passed on each
+  of the three revisions, so up to 120 windows were checked, not all 200, and not
+  chosen to cover eco1's changed wires.
 * ECO 1 needed no spare delay cell, so hold repair with them is untried.
