@@ -27,3 +27,6 @@ EQUIV = eqcheck --config
 
 # Equivalence of a netlist with the RTL: reference, job file and proof
 EQUIVALENCE = tools/equiv.sh
+
+# Equivalence of two revisions' RTL, register for register
+RTL_EQUIVALENCE = tools/rtl_equiv.sh
