@@ -36,7 +36,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/eco1"
+      "tests/cases/eco1",
+      "tests/cases/eco1-window"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",

@@ -12,7 +12,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from idu_model import (  # noqa: E402
     A_TYPE_MAJORS, BANKS, CLASS_A, CLASS_LB, CLASS_LI, CONFIG_ADDRESSES, CTRL_A_ON_M, FrameValues,
     I_PORTS, ID_VALUES, IduModel, KIND_FR, KIND_GR, KIND_PR, MASK32, PORTS, QUEUE_ENTRIES,
-    RESERVED_TEMPLATES, REVISIONS, SLOTS, TEMPLATES, THREADS, bank_of, bits, decode_operation,
+    RESERVED_TEMPLATES, REVISIONS, SLOTS, TEMPLATES, THREADS, WINDOW_QUEUE, bank_of, bits, decode_operation,
     field_kinds, major_opcode, make_bundle,
 )
 
@@ -991,15 +991,12 @@ def case_config(bench):
         bench.run(40)
 
     # Change the thread enables under traffic
-    # Packets go on a thread that stays enabled, since a packet waiting on a disabled
-    # full thread would block the link
-    # In eco1 fetch also keeps off the threads that are being disabled, since a bundle
-    # of a full disabled thread waiting on lane 0 would hold back every packet
+    # Packets and bundles go only on threads that stay enabled, because a packet, or a
+    # bundle on lane 0 ahead of one, waiting on a full disabled thread blocks the link
     enabled = 0xF
     for index, enable in enumerate((0x5, 0x7, 0xE, 0xB, 0xF)):
         fetch.config_threads = [t for t in range(THREADS) if (enable & enabled) >> t & 1] or [0]
-        if eco1:
-            fetch.threads = list(fetch.config_threads)
+        fetch.threads = list(fetch.config_threads)
         data = enable | (rng.getrandbits(28) << 4)
         if eco1:
             data = (data & ~CTRL_A_ON_M) | (CTRL_A_ON_M if index % 2 == 0 else 0)
@@ -1724,6 +1721,105 @@ def a_on_m_sweep(bench):
         require(starts >= {0, 1, 2}, "bit 4 %d to %d missed start positions" % key)
 
 
+# Rounds: the new value of bit 4, the cycle of the thread's first group after the hold
+# counted from the cycle in which the write is performed, and the bundles with a stop
+# after slot 0 at the head of the supply. A group dispersed before the write under the
+# final rule takes two bundles, so the 1 to 0 rounds start at the write or after it.
+# A base group a cycle before the write keeps all six bundles only from start 0, which
+# the two bundles with a stop give the first round; in the other one they move the start
+# at the write. The window at every write is checked.
+FULL_WINDOW_ROUNDS = ((1, -1, 2), (0, 0, 0), (1, 0, 0), (0, 1, 0), (1, 1, 0), (0, 2, 0), (1, 2, 2), (0, 3, 0))
+FULL_WINDOW_SUPPLY = 16
+
+
+def a_type_full(bench, template=None):
+    """A bundle of three A-type syllables, by default with no stop, so that a group
+    runs on until it finds no port or reaches the window end."""
+    rng = bench.rng
+    template = template if template is not None else rng.choice((0x00, 0x08))
+    return bench.maker.build(template, [a_syllable(rng) for _ in range(3)])
+
+
+def full_window_round(bench, thread, bit, offset, stops):
+    """Fill one thread's window with six A-type bundles behind a held output stage,
+    write CTRL bit 4 and release the readies so that the thread's first group comes
+    offset cycles after the write. Return the cycle in which the write is performed."""
+    fetch = bench.fetch
+    model = bench.model
+
+    # Hold the output stage and fill the thread
+    supply = [a_type_full(bench, 0x0A if index < stops else None) for index in range(FULL_WINDOW_SUPPLY)]
+    bench.ready_policy = lambda bench: [0] * PORTS
+    fetch.threads = [thread]
+    fetch.programs[thread] = lambda: supply.pop(0) if supply else None
+    limit = bench.cycle + 200
+    while not (not supply and fill_idle(bench) and model.holding is not None and model.chosen == thread
+               and len(model.window[thread]) == WINDOW_QUEUE):
+        if bench.cycle >= limit:
+            raise CoverageError("thread %d did not fill its window" % thread)
+        bench.step()
+    fetch.threads = []
+
+    # Time the packet and the readies from here
+    release = bench.cycle + 3
+    send_at = release - offset
+    bench.ready_policy = lambda bench: [int(bench.cycle >= release)] * PORTS
+    bench.run(send_at - bench.cycle)
+    carrier = (thread + 1) % THREADS
+    require(model.outputs()["fill_ready"][carrier], "the packet's thread is not ready")
+    fetch.lanes = [{"kind": "config", "thread": carrier, "bundle": packet(0x01, True, 0xF | (bit << 4), bench.rng),
+                    "taken": 0, "fault": 0, "epoch": 0}, None]
+    bench.step()
+    written = bench.cycle
+    drain(bench, 200)
+    return written
+
+
+def case_full_window(bench):
+    """Eco1: write CTRL bit 4 both ways while one thread's window queue holds six
+    A-type bundles, with the thread's first group at several offsets from the write."""
+    seen = watch_threads(bench)
+    start(bench)
+    set_frames(bench, bench.cycle)
+    bench.run(10)
+    writes = []
+    for index, (bit, offset, stops) in enumerate(FULL_WINDOW_ROUNDS):
+        thread = index % THREADS
+        writes.append((full_window_round(bench, thread, bit, offset, stops), thread, bit, offset))
+    bench.run(10)
+
+    # Judge the groups of each round's thread on either side of its write
+    groups = {}
+    for cycle, events in bench.history:
+        dispersed = events.get("dispersed")
+        if dispersed is not None:
+            on_m = any(op_class == CLASS_A and port not in I_PORTS for _, _, op_class, port in events["placements"])
+            groups.setdefault(dispersed[0], []).append((cycle, events["port_rule"], dispersed[3], on_m))
+    rules = {0: "base", 1: "final"}
+    judged = []
+    for write, thread, bit, offset in writes:
+        state = seen[write]
+        require((state["ctrl"] & CTRL_A_ON_M) >> 4 == bit ^ 1, "bit 4 already %d before the write in cycle %d"
+                % (bit, write))
+        require(state["window"][thread] == WINDOW_QUEUE and state["a_only"][thread],
+                "thread %d held %d bundles at the write in cycle %d" % (thread, state["window"][thread], write))
+        before = [group for group in groups.get(thread, []) if write - 4 <= group[0] <= write]
+        after = [group for group in groups.get(thread, []) if group[0] > write]
+        require(after and after[0][0] == write + max(offset, 1),
+                "thread %d has no group %d cycles after the write in cycle %d" % (thread, max(offset, 1), write))
+        first = after[0]
+        require(all(group[1] == rules[bit ^ 1] for group in before), "a group before the write took the new rule")
+        if bit:
+            require(first[1] == "final" and first[3] and not first[2], "the first group after 0 to 1 did not take M")
+        else:
+            require(first[1] == "base" and first[2] and not first[3], "the first group after 1 to 0 did not split")
+        judged.append("%d to %d on thread %d: window %d and start %d at the write, groups before %d, "
+                      "first after at +%d from start %d"
+                      % (bit ^ 1, bit, thread, state["window"][thread], state["start"][thread], len(before),
+                         first[0] - write, seen[first[0]]["start"][thread]))
+    bench.notes.append("writes of bit 4 performed with a full window: %s" % "; ".join(judged))
+
+
 LONE_TEMPLATES = (None, 0x0A, None, 0x02) * 2
 LONE_GAP = 10
 
@@ -2308,6 +2404,13 @@ TESTS = {
     "random": (112, case_random),
 }
 
+# Cases beside the locked eco1 cases, in a folder of their own, with the revision of each
+WINDOW_TESTS = {
+    "full_window": (113, case_full_window),
+}
+FOLDERS = (("base", "base", TESTS), ("final", "final", TESTS), ("eco1", "eco1", TESTS),
+           ("eco1-window", "eco1", WINDOW_TESTS))
+
 
 def main():
     parser = argparse.ArgumentParser(description="Generate the testbench cases from the reference model.")
@@ -2316,18 +2419,23 @@ def main():
     parser.add_argument("--revision", choices=REVISIONS, action="append")
     parser.add_argument("tests", nargs="*", help="tests to generate (default: all)")
     arguments = parser.parse_args()
-    names = arguments.tests or list(TESTS)
     revisions = arguments.revision or list(REVISIONS)
-    unknown = [name for name in names if name not in TESTS]
+    known = {name for _, _, tests in FOLDERS for name in tests}
+    unknown = [name for name in arguments.tests if name not in known]
     if unknown:
         parser.error("unknown tests: %s" % ", ".join(unknown))
 
     failures = 0
-    for revision in revisions:
-        folder = os.path.normpath(os.path.join(arguments.out, revision))
+    for label, revision, tests in FOLDERS:
+        if revision not in revisions:
+            continue
+        names = [name for name in arguments.tests or tests if name in tests]
+        if not names:
+            continue
+        folder = os.path.normpath(os.path.join(arguments.out, label))
         total = 0
         for name in names:
-            seed, builder = TESTS[name]
+            seed, builder = tests[name]
             bench = Bench(name, revision, seed + REVISION_SEEDS[revision])
             try:
                 builder(bench)
@@ -2335,20 +2443,20 @@ def main():
                 if bench.twin is not None and bench.twin.revision == "final":
                     check_a_on_m_ahead(bench)
             except CoverageError as error:
-                print("%-6s %-13s FAIL %s" % (revision, name, error))
+                print("%-6s %-13s FAIL %s" % (label, name, error))
                 for note in bench.notes:
                     print("       %s" % note)
                 failures += 1
                 continue
             size = bench.write(folder)
             total += size
-            print("%-6s %-13s %6d cycles %6d ops %8d bytes" % (revision, name, len(bench.lines), len(bench.ops), size))
+            print("%-6s %-13s %6d cycles %6d ops %8d bytes" % (label, name, len(bench.lines), len(bench.ops), size))
             for note in bench.notes:
                 print("       %s" % note)
-        if len(names) == len(TESTS):
-            print("%-6s total %d bytes" % (revision, total))
+        if len(names) == len(tests):
+            print("%-6s total %d bytes" % (label, total))
             if total >= SIZE_LIMIT:
-                print("%-6s FAIL cases exceed %d bytes" % (revision, SIZE_LIMIT))
+                print("%-6s FAIL cases exceed %d bytes" % (label, SIZE_LIMIT))
                 failures += 1
     if failures:
         print("FAIL %d test(s)" % failures)

@@ -7,6 +7,7 @@ cd "$(dirname "$0")/.."
 usage() {
   echo "usage: scripts/run_bench.sh [--revision base] [--cases DIR]"
   echo "       scripts/run_bench.sh --revision final FINAL_RTL.f [--cases DIR]"
+  echo "       scripts/run_bench.sh --design DESIGN.json [--run PLUSARGS]..."
   exit 2
 }
 
@@ -14,17 +15,28 @@ usage() {
 revision=base
 rtl_list=""
 cases=""
+design=""
+extra_runs=()
 while [ $# -gt 0 ]; do
   case "$1" in
     --revision) [ $# -ge 2 ] || usage; revision=$2; shift 2 ;;
     --cases) [ $# -ge 2 ] || usage; cases=$2; shift 2 ;;
+    --design) [ $# -ge 2 ] || usage; design=$2; shift 2 ;;
+    --run) [ $# -ge 2 ] || usage; extra_runs+=("$2"); shift 2 ;;
     -h|--help) usage ;;
     -*) usage ;;
     *) rtl_list=$1; shift ;;
   esac
 done
+if [ -n "$design" ]; then
+  revision=design
+fi
 case "$revision" in
   base) files=(-f tb/files.f) ;;
+  design)
+    [ -f "$design" ] || { echo "bench: no design file $design"; exit 1; }
+    mapfile -t rtl < <(python3 -c 'import json, sys; [print(name) for name in json.load(open(sys.argv[1]))["files"]]' "$design")
+    files=("${rtl[@]}" tb/models/fakeram_32x46.sv tb/models/ICGx2_ASAP7_75t_L.sv tb/idu_tb.sv) ;;
   final)
     [ -n "$rtl_list" ] || usage
     [ -f "$rtl_list" ] || { echo "bench: no file list $rtl_list"; exit 1; }
@@ -32,16 +44,25 @@ case "$revision" in
   *) usage ;;
 esac
 [ -n "$cases" ] || cases=tests/cases/$revision
+cases_option=("+cases=$cases")
+if [ "$revision" = design ]; then
+  cases_option=()
+fi
+[ -n "$design" ] || design=design.json
 command -v verilator >/dev/null || { echo "bench: verilator is not on PATH"; exit 1; }
 
 # Take the runs from the sign-off design file
-mapfile -t runs < <(python3 -c 'import json; [print(run) for run in json.load(open("design.json"))["bench"]["plusargs"]]')
-[ ${#runs[@]} -gt 0 ] || { echo "bench: design.json lists no bench runs"; exit 1; }
+mapfile -t runs < <(python3 -c 'import json, sys; [print(run) for run in json.load(open(sys.argv[1]))["bench"]["plusargs"]]' "$design")
+[ ${#runs[@]} -gt 0 ] || { echo "bench: $design lists no bench runs"; exit 1; }
+if [ ${#extra_runs[@]} -gt 0 ]; then
+  runs=("${extra_runs[@]}")
+fi
 
 # Build once
 build=build/bench/$revision
+[ "$revision" != design ] || build=build/bench/$(basename "$design" .json)
 mkdir -p "$build/logs"
-echo "bench: building the $revision revision into $build"
+echo "bench: building $(basename "$build") into $build"
 build_start=$(date +%s.%N)
 if ! verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 4 --top-module idu_tb \
     -Mdir "$build" -o idu_tb "${files[@]}" > "$build/build.log" 2>&1; then
@@ -51,15 +72,21 @@ if ! verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 4 --top-modul
 fi
 printf "bench: built in %.1f s\n" "$(echo "$(date +%s.%N) - $build_start" | bc)"
 
+# Functional period of the revision, 952 ps unless the fast part's 869, or the design file's
+period_ns=$(awk -v ps="${IDU_PERIOD_PS:-952}" 'BEGIN { printf "%.3f", ps / 1000 }')
+if [ "$revision" = design ]; then
+  period_ns=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design")
+fi
+
 # Run every test with the sign-off period last
 failures=0
 total=0
 for run in "${runs[@]}"; do
-  name=$(echo "$run" | sed 's/^+test=//; s/ .*//')
+  name=$(echo "$run" | sed 's/.*+test=//; s/ .*//')
   log=$build/logs/$name.log
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
-  timeout 120 "$build/idu_tb" $run "+cases=$cases" +period_ns=0.952 > "$log" 2>&1
+  timeout 120 "$build/idu_tb" $run "${cases_option[@]}" "+period_ns=$period_ns" > "$log" 2>&1
   status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   total=$(echo "$total + $seconds" | bc)
