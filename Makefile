@@ -7,12 +7,13 @@ SHELL := bash
 export DESIGN_NAME := idu
 export PROJECT_ROOT := $(CURDIR)
 
-# Revision: base, final from eco/final.patch on a copy of the RTL, or eco1, a
-# metal-only change of the final revision's layout with eco/eco1.patch on its RTL.
-# Without a revision, make signoff signs off all three.
+# Revision: base, final from eco/final.patch on a copy of the RTL, eco1, a
+# metal-only change of the final revision's layout with eco/eco1.patch on its RTL, or
+# fast, the eco1 RTL with the timing changes of eco/fast.patch laid out at 869 ps.
+# Without a revision, make signoff signs off all four.
 SIGNOFF_BOTH := $(if $(filter undefined,$(origin REVISION)),1)
 REVISION ?= base
-ifneq ($(filter final eco1,$(REVISION)),)
+ifneq ($(filter final eco1 fast,$(REVISION)),)
 BUILD := build/revision-$(REVISION)
 RTL_DIR := $(BUILD)/rtl
 else
@@ -22,6 +23,9 @@ endif
 
 include tools/tools.mk
 export SYNTH_THREADS
+
+# Functional clock period in ps, read by the functional SDC
+export IDU_PERIOD_PS := $(if $(filter fast,$(REVISION)),869,952)
 
 # ASAP7 views, LVT first so that flops and clock gates are LVT. The SLVT set has
 # no sequential library, so SLVT is used for logic and buffers alone. The macro's
@@ -65,7 +69,7 @@ SDC_FILES := $(sort $(wildcard constraints/*.sdc)) /opt/signoff/sdc.tcl
 LEF_FILES := $(TECH_LEF) $(SC_LEF) $(MACRO_LEF) $(PLATFORM_DIR)/setRC.tcl
 SYNTH_KIT := $(SLOW_LIB_FILES) $(LEF_FILES)
 LAYOUT_KIT := $(sort $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(TYPICAL_LIB_FILES)) $(LEF_FILES)
-SETTINGS := $(PLATFORM_DIR) $(DONT_USE_CELLS)
+SETTINGS := $(PLATFORM_DIR) $(DONT_USE_CELLS) $(IDU_PERIOD_PS)
 
 # Run a stage when the hash of its inputs, command and settings differs from its
 # stamp: $(1) stage, $(2) input files, $(3) command, $(4) files it must write,
@@ -97,7 +101,7 @@ endef
 # Synthesis
 SYNTH_OUTPUTS := $(BUILD)/synth/idu.v $(BUILD)/synth/reports/summary.txt $(BUILD)/synth/reports/units.txt
 .PHONY: synth final-rtl
-synth: $(if $(filter final eco1,$(REVISION)),final-rtl)
+synth: $(if $(filter final eco1 fast,$(REVISION)),final-rtl)
 	$(call run_stage,synth,$(RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FILES) $(SYNTH_KIT),export SYNTH_OUT=$(BUILD)/synth RTL_FILES="$(RTL_FILES)" SYNTH_SDC=constraints/idu_flow.sdc; $(SYNTH),$(SYNTH_OUTPUTS),$(SYNTH_VERSION))
 	@cat $(BUILD)/synth/reports/summary.txt $(BUILD)/synth/reports/units.txt
 
@@ -210,9 +214,10 @@ check-reports: reports
 slvt-share:
 	@python3 scripts/slvt_share.py $(CHECK_NETLIST)
 
-# Final revision's RTL: the base RTL with eco/final.patch applied to a copy, and for
-# eco1 eco/eco1.patch after it
-REVISION_PATCHES := eco/final.patch $(if $(filter eco1,$(REVISION)),eco/eco1.patch)
+# Final revision's RTL: the base RTL with eco/final.patch applied to a copy, for eco1
+# eco/eco1.patch after it, and for fast eco/fast.patch after both
+REVISION_PATCHES := eco/final.patch $(if $(filter eco1 fast,$(REVISION)),eco/eco1.patch) \
+  $(if $(filter fast,$(REVISION)),eco/fast.patch)
 final-rtl:
 	@rm -rf $(BUILD)/rtl
 	@mkdir -p $(BUILD)
@@ -220,13 +225,37 @@ final-rtl:
 	@for patch in $(REVISION_PATCHES); do patch -s -p1 -d $(BUILD) < $$patch; done
 	@echo "final-rtl: $(REVISION_PATCHES) applied to a copy in $(BUILD)/rtl"
 
+# Equivalence of the fast RTL with the eco1 RTL, register for register. FAST_PATCH
+# names another patch of timing changes in place of eco/fast.patch.
+FAST_PATCH ?= eco/fast.patch
+FAST_EQUIV_OUT ?= build/fast-rtl-equiv
+fast_equiv_rtl = $(patsubst rtl/%,$(FAST_EQUIV_OUT)/$(1)/rtl/%,rtl/idu_pkg.sv $(filter-out rtl/idu_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+
+.PHONY: fast-rtl-equiv
+fast-rtl-equiv:
+	@$(MAKE) --no-print-directory final-rtl REVISION=eco1 BUILD=$(FAST_EQUIV_OUT)/eco1
+	@$(MAKE) --no-print-directory final-rtl REVISION=eco1 BUILD=$(FAST_EQUIV_OUT)/fast
+	@patch -s -p1 -d $(FAST_EQUIV_OUT)/fast < $(FAST_PATCH)
+	@echo "fast-rtl-equiv: $(FAST_PATCH) applied to the eco1 RTL in $(FAST_EQUIV_OUT)/fast/rtl"
+	@DESIGN_FILE=designs/idu-fast.json REFERENCE_RTL_FILES="$(call fast_equiv_rtl,eco1)" \
+	  RTL_FILES="$(call fast_equiv_rtl,fast)" EQUIV_THREADS=$(NUM_CORES) \
+	  $(RTL_EQUIVALENCE) $(FAST_EQUIV_OUT)/proof
+
+# The full-window case of CTRL bit 4, which stands beside the locked eco1 cases, on the
+# revision's RTL (eco1 or fast; it fails on the final RTL, which has no bit 4)
+WINDOW_RUN := +cases=tests/cases/eco1-window +test=full_window
+
+.PHONY: bench-window
+bench-window: final-rtl
+	scripts/run_bench.sh --design $(DESIGN_FILE) --run "$(WINDOW_RUN)"
+
 # Reference model self-test and the generated test cases
 .PHONY: model-test cases cases-check
 model-test:
 	python3 -m unittest discover -s model -p 'test_*.py'
 
 # Proofs that mutants of tests/formal/mutants.json change no output from reset on,
-# in the three revisions: every survivor, or the mutants named in MUTANTS
+# in base, final and eco1 (the fast RTL is proved equal to eco1's): every survivor, or the mutants named in MUTANTS
 MUTANTS ?=
 .PHONY: mutant-proof
 mutant-proof:
@@ -251,16 +280,16 @@ flow: $(if $(filter eco1,$(REVISION)),synth) final
 start-layout:
 	$(MAKE) flow REVISION=final NUM_CORES=$(NUM_CORES)
 
-# Sign-off. Without REVISION, both revisions from synthesis to GDS (the base, then the
-# final revision from eco/final.patch in the same outline), the sign-off command and
-# the own checks of each, the outline and pin comparison and the hand-off views of
-# each, with one verdict line for each revision. With REVISION=base or REVISION=final, that revision alone.
+# Sign-off. Without REVISION, every revision from synthesis to GDS (the base, then the
+# final, eco1 and fast revisions in the same outline), the sign-off command and the own
+# checks of each, the outline and pin comparison and the hand-off views of each, with
+# one verdict line for each revision. With REVISION=, that revision alone.
 # SIGNOFF_RECORD=1 writes the run's figures to runs/signoff.csv, and SIGNOFF_RELEASE=1
 # adds the sign-off command's release bars.
 SIGNOFF_OUT := build/signoff/idu-$(REVISION)
 SIGNOFF_DEFINES := $(if $(filter-out base,$(REVISION)),-D revision=$(REVISION) -D design=designs/idu-$(REVISION).json -D build=$(BUILD))
 SIGNOFF_CONFIG := $(if $(filter-out base,$(REVISION)),signoff/idu-$(REVISION).toml,signoff/idu.toml)
-REVISIONS := base final eco1
+REVISIONS := base final eco1 fast
 SIGNOFF_RECORD ?=
 SIGNOFF_RELEASE ?=
 SIGNOFF_FLAGS := $(if $(SIGNOFF_RECORD),--record) $(if $(SIGNOFF_RELEASE),--release)
@@ -268,7 +297,7 @@ SIGNOFF_FLAGS := $(if $(SIGNOFF_RECORD),--record) $(if $(SIGNOFF_RELEASE),--rele
 .PHONY: signoff signoff-revision base-flow own-checks
 ifeq ($(SIGNOFF_BOTH),1)
 signoff:
-	@base=passed; final=passed; eco1=passed; outline=passed; \
+	@base=passed; final=passed; eco1=passed; fast=passed; outline=passed; \
 	for revision in $(REVISIONS); do \
 	  $(MAKE) --no-print-directory signoff-revision REVISION=$$revision NUM_CORES=$(NUM_CORES) || eval $$revision=FAILED; \
 	done; \
@@ -283,7 +312,7 @@ signoff:
 	  views=$$(grep -h '^timing models: \(passed\|FAILED\)' build/signoff/handoff-$$revision.log 2> /dev/null | tail -n 1 || true); \
 	  echo "signoff: $$revision $${!revision}: $$verdict; $${own:-own checks: no log}; hand-off $${views:-views: no log}; same outline and pins $$outline"; \
 	done; \
-	[ $$base = passed ] && [ $$final = passed ] && [ $$eco1 = passed ] && [ $$outline = passed ]
+	[ $$base = passed ] && [ $$final = passed ] && [ $$eco1 = passed ] && [ $$fast = passed ] && [ $$outline = passed ]
 else
 signoff: signoff-revision
 endif
@@ -358,12 +387,13 @@ eligibility-slack:
 same-outline:
 	python3 scripts/same_outline.py build/final/idu.def build/revision-final/final/idu.def
 	python3 scripts/same_outline.py build/final/idu.def build/revision-eco1/final/idu.def --revision eco1
+	python3 scripts/same_outline.py build/final/idu.def build/revision-fast/final/idu.def --revision fast
 
-# Hand-off views of both revisions, or of one with REVISION=, collected from the final
+# Hand-off views of every revision, or of one with REVISION=, collected from the final
 # stage into handoff/<revision>/ beside the base's build folder and checked. BUILD may
-# name either revision's build folder, because the final revision's is revision-final
+# name any revision's build folder, because each later revision's is revision-<name>
 # inside the base's.
-HANDOFF_ROOT := $(patsubst %/revision-eco1,%,$(patsubst %/revision-final,%,$(BUILD)))
+HANDOFF_ROOT := $(patsubst %/revision-fast,%,$(patsubst %/revision-eco1,%,$(patsubst %/revision-final,%,$(BUILD))))
 HANDOFF_OUT := $(HANDOFF_ROOT)/handoff/$(REVISION)
 HANDOFF_REVISIONS := $(if $(filter file,$(origin REVISION)),$(REVISIONS),$(REVISION))
 HANDOFF_SOURCES := $(addprefix $(BUILD)/final/,idu.odb idu.gds idu.lef idu.v idu.spef idu.sdc \
@@ -413,6 +443,22 @@ path-classes:
 	if [ $$status -ne 0 ]; then echo "path-classes: FAILED"; exit 1; fi
 	@python3 scripts/path_classes.py --revision $(REVISION) --signoff $(SIGNOFF_OUT) --paths $(PATH_CLASSES_OUT) \
 	  --macro $(basename $(notdir $(MACRO_LIB))) --out $(PATH_CLASSES_OUT)/paths.rst
+
+# Endpoints under WORK_LIST_SLACK ps at SS on one stage's database (placement unless
+# WORK_LIST_STAGE names another), grouped by class with the worst path of each measured
+WORK_LIST_STAGE ?= place
+WORK_LIST_SLACK ?= 0
+WORK_LIST_OUT := build/work-list/$(REVISION)-$(WORK_LIST_STAGE)
+
+.PHONY: work-list
+work-list:
+	@mkdir -p $(WORK_LIST_OUT)
+	@env STAGE=work-list STAGE_IN=$(abspath $(BUILD)/$(WORK_LIST_STAGE)) STAGE_OUT=$(abspath $(WORK_LIST_OUT)) \
+	  WORK_LIST_SLACK=$(WORK_LIST_SLACK) NUM_CORES=$(NUM_CORES) $(PNR) flow/work_list.tcl > $(WORK_LIST_OUT)/work-list.log
+	@grep '^work-list' $(WORK_LIST_OUT)/work-list.log
+	@python3 scripts/work_list.py $(WORK_LIST_OUT) --def $(BUILD)/$(WORK_LIST_STAGE)/idu.def \
+	  --title "Endpoints under $(WORK_LIST_SLACK) ps at SS, $(REVISION) revision, $(WORK_LIST_STAGE) database" \
+	  --out $(WORK_LIST_OUT)/work_list.rst
 
 # Share of the routing tracks left in the crossbar and load-return bands after detailed
 # routing, and a picture of the routed track use. ROUTED_DEF names another layout.

@@ -1,7 +1,11 @@
 # Levice-IDU functional mode
 
-# Core clock
-create_clock -name clk -period 952 [get_ports clk]
+# Core clock, 952 ps, or 869 ps for the fast part when IDU_PERIOD_PS says so
+set period 952
+if {[info exists ::env(IDU_PERIOD_PS)]} {
+    set period $::env(IDU_PERIOD_PS)
+}
+create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 

@@ -17,7 +17,7 @@ import scan_chains
 # Targets of the plan
 ASPECT_RATIO = 2.0
 ASPECT_TOLERANCE = 0.01
-UTILIZATION_WINDOW = {"base": (51.0, 55.0), "final": (51.5, 55.5), "eco1": (51.5, 55.5)}
+UTILIZATION_WINDOW = {"base": (51.0, 55.0), "final": (51.5, 55.5), "eco1": (51.5, 55.5), "fast": (52.0, 57.0)}
 FROZEN_DIE_UM = (198.72, 99.36)
 FROZEN_ROWS = 360
 PORT_REGISTER_BOUND_UM = 20.0

@@ -1,8 +1,8 @@
 #!/bin/bash
-# Continuous integration checks: the model, the function checks of the three
-# revisions, the flow of base and final at full size through detailed routing to GDS,
-# the eco1 change on the final layout, and the checks of their layouts. Every step
-# runs, and the run fails if any step failed.
+# Continuous integration checks: the model, the function checks of the four
+# revisions, the flow of base, final and fast at full size through detailed routing
+# to GDS, the eco1 change on the final layout, and the checks of their layouts. Every
+# step runs, and the run fails if any step failed.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -35,7 +35,12 @@ step() {
 signoff_step() {
   local out=$1
   shift
-  signoff run signoff/idu.toml "$@" --out "$out" > "$out.log" 2>&1
+  local config=signoff/idu.toml
+  if [[ "${1:-}" == *.toml ]]; then
+    config=$1
+    shift
+  fi
+  signoff run "$config" "$@" --out "$out" > "$out.log" 2>&1
   local status=$?
   tail -n 40 "$out.log"
   [ "$status" -eq 0 ] || return 1
@@ -44,6 +49,7 @@ signoff_step() {
 
 FINAL="-D revision=final -D design=designs/idu-final.json -D build=build/revision-final"
 ECO1="-D revision=eco1 -D design=designs/idu-eco1.json -D build=build/revision-eco1"
+FAST=signoff/idu-fast.toml
 mkdir -p build/ci
 
 # Reference model and its committed cases
@@ -56,6 +62,30 @@ step final-rtl make final-rtl REVISION=final
 step function-final signoff_step build/ci/function-final $FINAL --only design,bench,coverage
 step eco1-rtl make final-rtl REVISION=eco1
 step function-eco1 signoff_step build/ci/function-eco1 $ECO1 --only design,bench,coverage
+step fast-rtl make final-rtl REVISION=fast
+step function-fast signoff_step build/ci/function-fast $FAST --only design,bench,coverage
+
+# The fast RTL against the eco1 RTL, and the check failing on one register's changed next state
+step fast-rtl-equiv make fast-rtl-equiv NUM_CORES="$CORES"
+fast_rtl_equiv_fails() {
+  local log=build/ci/fast-rtl-equiv-fails.log
+  make fast-rtl-equiv FAST_PATCH=tests/formal/fast_bad.patch FAST_EQUIV_OUT=build/ci/fast-rtl-bad NUM_CORES="$CORES" > "$log" 2>&1
+  local status=$?
+  grep '^rtl equivalence' "$log"
+  [ "$status" -ne 0 ] && grep -q '^rtl equivalence: DIFFERENT' "$log" && grep -q 'differs at u_window\.count\[' "$log"
+}
+step fast-rtl-equiv-fails fast_rtl_equiv_fails
+
+# The full-window case beside the locked eco1 cases, failing on the final RTL
+step window-eco1 make bench-window REVISION=eco1
+step window-fast make bench-window REVISION=fast
+window_fails() {
+  make bench-window REVISION=final > build/ci/window-final.log 2>&1
+  local status=$?
+  grep '^bench:' build/ci/window-final.log
+  [ "$status" -ne 0 ] && grep -q '^bench: FAIL full_window' build/ci/window-final.log
+}
+step window-fails window_fails
 
 # The survivor's proof, and the proof failing on a mutant that the testbench catches
 step mutant-proof make mutant-proof
@@ -107,6 +137,34 @@ EOF
   [ $? -eq 1 ]
 }
 step eco-start-fails eco_start_fails
+
+# The fast part at 869 ps in the same outline
+step flow-fast make flow REVISION=fast NUM_CORES="$CORES"
+step reports-fast make check-reports REVISION=fast NUM_CORES="$CORES"
+step floorplan-fast make check-floorplan REVISION=fast
+step early-fast signoff_step build/ci/early-fast $FAST --early build/revision-fast/place/idu.def
+step equivalence-fast make equivalence REVISION=fast NUM_CORES="$CORES"
+
+# The SLVT share check, failing on the base's routed netlist with one scan flop made SLVT
+slvt_share_fails() {
+  local netlist=build/ci/one-slvt-flop.v
+  python3 - build/final/idu.v "$netlist" << 'EOF' || return 1
+import re
+import sys
+text = open(sys.argv[1]).read()
+flop = re.compile(r"^(\s*SDFHx\d+_ASAP7_75t_)L(\s)", re.M)
+text, count = flop.subn(r"\1SL\2", text, count=1)
+if count != 1:
+    sys.exit(f"no LVT scan flop in {sys.argv[1]}")
+open(sys.argv[2], "w").write(text)
+EOF
+  local output status
+  output=$(python3 scripts/slvt_share.py "$netlist")
+  status=$?
+  echo "$output"
+  [ "$status" -eq 1 ] && grep -q '^slvt share: FAIL, 1 sequential SLVT cell that' <<< "$output"
+}
+step slvt-share-fails slvt_share_fails
 step same-outline make same-outline
 
 echo "ci: failed steps: ${failures[*]:-none}"

@@ -18,6 +18,9 @@ COLUMNS = ["file", "revision", "corner", "mode", "size", "sha256", "made"]
 # Timing corners: the name in the hand-off, the flow's name and its Liberty list
 CORNERS = [("SS", "slow", "SLOW_LIB_FILES"), ("TT", "typical", "TYPICAL_LIB_FILES"), ("FF", "fast", "FAST_LIB_FILES")]
 
+# Functional clock of the revision in ps, as make exports it
+FUNC_CLOCK = b"create_clock -name clk -period " + os.environ.get("IDU_PERIOD_PS", "952").encode()
+
 
 class View:
     def __init__(self, name, source, corner, mode, made, signature):
@@ -53,10 +56,10 @@ VIEWS = [
     View("idu_func.sdc", "final/idu.sdc", "all", "func",
          "flow/final.tcl: write_sdc after constraints/idu_func.sdc on the routed database with all three "
          "corners loaded, port delays referred to the register nearest the mean clock arrival",
-         b"create_clock -name clk -period 952"),
+         FUNC_CLOCK),
     View("idu_func_model.sdc", "final/reports/idu_model.sdc", "all", "func",
          "flow/final.tcl: idu_func.sdc without its set_driving_cell lines, as the timing models were written",
-         b"create_clock -name clk -period 952"),
+         FUNC_CLOCK),
     View("idu_shift.sdc", "handoff-sdc/idu_shift.sdc", "all", "shift",
          "flow/handoff_sdc.tcl: write_sdc after constraints/idu_shift.sdc on the routed database, "
          "loaded as for idu_func.sdc", b"create_clock -name clk -period 10000"),

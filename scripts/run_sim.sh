@@ -37,6 +37,9 @@ esac
 mapfile -t runs < <(python3 -c 'import json; [print(run) for run in json.load(open("design.json"))["bench"]["plusargs"]]')
 [ ${#runs[@]} -gt 0 ] || { echo "sim: design.json lists no bench runs"; exit 1; }
 
+# Functional period of the revision, 952 ps unless the fast part's 869
+period_ns=$(awk -v ps="${IDU_PERIOD_PS:-952}" 'BEGIN { printf "%.3f", ps / 1000 }')
+
 # Run every test, each compiled by the simulator itself
 build=build/bench/sim-$revision
 mkdir -p "$build/logs"
@@ -47,7 +50,7 @@ for run in "${runs[@]}"; do
   log=$build/logs/$name.log
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
-  timeout 300 tools/sim_bench.sh "$build/cache" "${files[@]}" -- $run "+cases=$cases" +period_ns=0.952 > "$log" 2>&1
+  timeout 300 tools/sim_bench.sh "$build/cache" "${files[@]}" -- $run "+cases=$cases" "+period_ns=$period_ns" > "$log" 2>&1
   status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   total=$(echo "$total + $seconds" | bc)
