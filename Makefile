@@ -127,6 +127,9 @@ INPUT_eco := $(ECO_START)/idu.odb $(ECO_START)/idu.def eco/eco1.changes eco/eco1
 ENV_eco := ECO_CHANGES=$(CURDIR)/eco/eco1.changes ECO_START_HASH=$(CURDIR)/eco/eco1.start
 endif
 
+# The final stage runs the abstract's pin openings from scripts/
+INPUT_final = $(BUILD)/$(PREVIOUS_final)/idu.odb scripts/abstract_pins.py scripts/handoff_checks.py scripts/layout_files.py
+
 # Route globally after the clock tree, or after placement with GRT_FROM=place
 GRT_FROM ?= cts
 PREVIOUS_grt := $(GRT_FROM)
@@ -420,6 +423,21 @@ handoff-revision:
 	@python3 scripts/handoff_views.py check --revision $(REVISION) --build $(BUILD) --sta "$(STA)" $(HANDOFF_OUT)
 	@python3 scripts/check_timing_models.py --revision $(REVISION) --views $(HANDOFF_OUT) \
 	  --out $(BUILD)/handoff-check --sta "$(STA)" --threads $(NUM_CORES)
+	@$(MAKE) --no-print-directory top-route REVISION=$(REVISION) BUILD=$(BUILD) NUM_CORES=$(NUM_CORES) \
+	  TOP_ROUTE_LEF=$(HANDOFF_OUT)/idu.lef
+
+# Chip-level route from the top's edge to every signal pin of the hand-off abstract.
+# TOP_ROUTE_LEF names another abstract.
+TOP_ROUTE_LEF ?= $(BUILD)/final/idu.lef
+TOP_ROUTE_OUT ?= $(BUILD)/top-route
+
+.PHONY: top-route
+top-route:
+	@if [ ! -s $(TOP_ROUTE_LEF) ]; then echo "top-route: $(TOP_ROUTE_LEF) is missing, run make flow REVISION=$(REVISION) first"; exit 1; fi
+	@mkdir -p $(TOP_ROUTE_OUT)
+	@env STAGE=top-route STAGE_IN=$(abspath $(dir $(TOP_ROUTE_LEF))) BLOCK_LEF=$(abspath $(TOP_ROUTE_LEF)) \
+	  STAGE_OUT=$(abspath $(TOP_ROUTE_OUT)) NUM_CORES=$(NUM_CORES) $(PNR) flow/top_route.tcl 2>&1 \
+	  | tee $(TOP_ROUTE_OUT)/top-route.log | grep -E '^top-route|ERROR|^Error'
 
 # Worst setup paths of each class at SS and worst hold paths at FF, timed again on the
 # sign-off command's own routed netlist, SDC, parasitics and Liberty views. SIGNOFF_OUT

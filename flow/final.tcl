@@ -15,6 +15,19 @@ set extraction [file join $::env(PLATFORM_DIR) $extraction_rules]
 # Write the database and the DEF first, because extraction drops the router's patches
 save_stage
 
+# Write the abstract with every layer in use blocked over the die, then open each
+# signal pin and its way to the edge, because the blocked layers cover the pins too.
+# The other nets' metal inside the openings stays blocked, as an abstract of the
+# true shapes draws it.
+set blocked_lef [file join $report_dir ${design}_blocked.lef]
+set shapes_lef [file join $report_dir ${design}_shapes.lef]
+write_abstract_lef -bloat_occupied_layers $blocked_lef
+write_abstract_lef -bloat_factor 0 $shapes_lef
+set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
+exec $python [file join [file dirname $flow_dir] scripts abstract_pins.py] --tech-lef $::env(TECH_LEF) \
+  $blocked_lef $shapes_lef [file join $stage_out $design.lef] >@stdout 2>@stderr
+file delete $shapes_lef
+
 # Extract once, since the kit's rules hold a single process corner for all three
 extract_parasitics -ext_model_file $extraction
 write_spef [file join $stage_out $design.spef]
@@ -30,10 +43,9 @@ foreach miss $misses {
   puts "final: clock limit missed, $miss"
 }
 
-# Write the constraints, the netlist and the abstract
+# Write the constraints and the netlist
 write_sdc [file join $stage_out $design.sdc]
 write_verilog -remove_cells $physical_cells [file join $stage_out $design.v]
-write_abstract_lef -bloat_occupied_layers [file join $stage_out $design.lef]
 
 # Write the model constraints without port drivers, because the model would count
 # the clock port's driver into every arc
@@ -69,7 +81,6 @@ dict for {corner files} $timing_corners {
 
 # Stream the layout with the cells' own layouts. The kit has no GDS of the macro,
 # so the macro stays an empty cell, a black box, as the kit's own flow streams it.
-set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
 set arguments [list --def [file join $stage_out $design.def] \
   --tech [file join $::env(PLATFORM_DIR) $layout_tech] --abstract $macro_master \
   --out [file join $stage_out $design.gds]]

@@ -105,6 +105,17 @@ step floorplan-base make check-floorplan
 step early-base signoff_step build/ci/early-base --early build/place/idu.def
 step equivalence-base make equivalence NUM_CORES="$CORES"
 step scan-shift-base make scan-shift
+step top-route-base make top-route NUM_CORES="$CORES"
+
+# The chip-level route failing on the abstract whose obstructions cover the pins
+top_route_fails() {
+  make top-route TOP_ROUTE_LEF=build/final/reports/idu_blocked.lef TOP_ROUTE_OUT=build/ci/top-route-blocked \
+    NUM_CORES="$CORES" > build/ci/top-route-blocked.log 2>&1
+  local status=$?
+  grep -E '^top-route: [0-9]+ nets,' build/ci/top-route-blocked.log
+  [ "$status" -ne 0 ] && grep -q '^through_obstructions [1-9]' build/ci/top-route-blocked/reports/top_route.rpt
+}
+step top-route-fails top_route_fails
 
 # The final revision in the same outline
 step flow-final make flow REVISION=final NUM_CORES="$CORES"
@@ -112,6 +123,7 @@ step reports-final make check-reports REVISION=final NUM_CORES="$CORES"
 step floorplan-final make check-floorplan REVISION=final
 step early-final signoff_step build/ci/early-final $FINAL --early build/revision-final/place/idu.def
 step equivalence-final make equivalence REVISION=final NUM_CORES="$CORES"
+step top-route-final make top-route REVISION=final NUM_CORES="$CORES"
 
 # Eco1: the change on the final layout, routed, checked against its start and proved
 step flow-eco1 make flow REVISION=eco1 NUM_CORES="$CORES"
@@ -144,6 +156,7 @@ step reports-fast make check-reports REVISION=fast NUM_CORES="$CORES"
 step floorplan-fast make check-floorplan REVISION=fast
 step early-fast signoff_step build/ci/early-fast $FAST --early build/revision-fast/place/idu.def
 step equivalence-fast make equivalence REVISION=fast NUM_CORES="$CORES"
+step top-route-fast make top-route REVISION=fast NUM_CORES="$CORES"
 
 # The SLVT share check, failing on the base's routed netlist with one scan flop made SLVT
 slvt_share_fails() {

@@ -39,6 +39,7 @@ class Abstract:
 class Pin:
     def __init__(self, name):
         self.name = name
+        self.net = name
         self.direction = None
         self.use = "SIGNAL"
         self.rects = []
@@ -53,8 +54,9 @@ def number(word, where):
 
 # Abstract LEF
 
-def read_abstract(path):
-    """Read the one macro of an abstract LEF, failing on any statement that it does not know."""
+def read_abstract(path, keep=None):
+    """Read the one macro of an abstract LEF, failing on any statement that it does not know. With keep, only
+    the obstructions for which keep((layer, x1, y1, x2, y2)) holds are kept."""
     abstract = Abstract()
     macros = 0
     context = []
@@ -139,7 +141,10 @@ def read_abstract(path):
                     raise LayoutError(f"{where}: rectangle not read")
                 x1, y1, x2, y2 = (number(value, where) for value in values)
                 rect = (layer, min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2))
-                (pin.rects if scope == "PORT" else abstract.obstructions).append(rect)
+                if scope == "PORT":
+                    pin.rects.append(rect)
+                elif keep is None or keep(rect):
+                    abstract.obstructions.append(rect)
             elif key in ("WIDTH", "CLASS"):
                 pass
             else:
@@ -149,6 +154,70 @@ def read_abstract(path):
     if context:
         raise LayoutError(f"{path} ends inside {context[-1]}")
     return abstract
+
+
+# Pin openings
+
+def layer_clearances(tech_lef):
+    """Return the widest spacing that each routing layer asks of a minimum-width wire, in microns."""
+    clearances = {}
+    layer = None
+    table = False
+    with open(tech_lef) as handle:
+        for line in handle:
+            words = line.split("#", 1)[0].replace(";", " ; ").split()
+            if not words:
+                continue
+            if words[0] == "LAYER" and layer is None and len(words) == 2:
+                layer = words[1]
+                table = False
+            elif layer is None:
+                continue
+            elif words[0] == "END" and words[1:2] == [layer]:
+                layer = None
+            elif words[0] == "SPACING" and len(words) > 1 and re.fullmatch(r"[0-9.]+", words[1]):
+                clearances[layer] = max(clearances.get(layer, 0.0), float(words[1]))
+            elif words[0] == "SPACINGTABLE":
+                table = True
+
+            # Take the last value of each WIDTH row of a spacing table
+            if layer is not None and table and words[0] == "WIDTH":
+                values = [float(word) for word in words[1:] if re.fullmatch(r"[0-9.]+", word)]
+                clearances[layer] = max(clearances.get(layer, 0.0), values[-1])
+            if table and ";" in words:
+                table = False
+    return clearances
+
+
+def pin_opening(rect, size, clearance):
+    """Return the pin's rectangle carried to the nearest die edge and grown by the clearance, inside the die."""
+    layer, x1, y1, x2, y2 = rect
+    width, height = size
+    distances = {"west": x1, "east": width - x2, "south": y1, "north": height - y2}
+    edge = min(distances, key=distances.get)
+    if edge == "west":
+        x1 = 0.0
+    elif edge == "east":
+        x2 = width
+    elif edge == "south":
+        y1 = 0.0
+    else:
+        y2 = height
+    return (layer, max(0.0, x1 - clearance), max(0.0, y1 - clearance),
+            min(width, x2 + clearance), min(height, y2 + clearance))
+
+
+def pin_openings(abstract, clearances):
+    """Return the openings of every signal pin as (layer, x1, y1, x2, y2, pin name)."""
+    openings = []
+    for pin in abstract.pins.values():
+        if pin.use in ("POWER", "GROUND"):
+            continue
+        for rect in pin.rects:
+            if rect[0] not in clearances:
+                raise LayoutError(f"pin {pin.name} is on {rect[0]}, which has no spacing rule")
+            openings.append((*pin_opening(rect, abstract.size, clearances[rect[0]]), pin.name))
+    return openings
 
 
 # Routed DEF: header, pins and the end points of the wiring
@@ -161,6 +230,7 @@ class Routed:
         self.pins = {}
         self.wire_points = {}
         self.outside = {}
+        self.opened = {}
 
 
 def def_statements(path):
@@ -213,6 +283,7 @@ def read_def_pin(words, where):
             setattr(pin, key.lower(), words[index])
             index += 1
         elif key == "NET":
+            pin.net = words[index]
             index += 1
         elif key == "SPECIAL":
             pass
@@ -254,12 +325,19 @@ def read_def_pin(words, where):
     return pin
 
 
-def read_wiring(routed, words, boxes, where):
-    """Count the end points of one net's wires by layer, and those that no obstruction covers."""
+def read_wiring(routed, words, boxes, openings, where):
+    """Count the end points of one net's wires by layer, those in an opening of the net's own pin, and those
+    that neither an obstruction nor such an opening covers."""
+    opened = openings.get(words[1], {})
+
     def add(layer, point):
         routed.wire_points[layer] = routed.wire_points.get(layer, 0) + 1
         x, y = point
-        if not any(box[0] <= x <= box[2] and box[1] <= y <= box[3] for box in boxes.get(layer, ())):
+        if any(box[0] <= x <= box[2] and box[1] <= y <= box[3] for box in boxes.get(layer, ())):
+            return
+        if any(box[0] <= x <= box[2] and box[1] <= y <= box[3] for box in opened.get(layer, ())):
+            routed.opened[layer] = routed.opened.get(layer, 0) + 1
+        else:
             count, first = routed.outside.get(layer, (0, point))
             routed.outside[layer] = (count + 1, first)
 
@@ -303,10 +381,16 @@ def read_wiring(routed, words, boxes, where):
             index += 1
 
 
-def read_routed(path, obstructions):
-    """Read a routed DEF, with obstructions in microns off the die's lower left to hold its wiring against."""
+def read_routed(path, obstructions, openings=()):
+    """Read a routed DEF, with obstructions and pin openings (layer, box, pin name) in microns off the die's
+    lower left to hold its wiring against."""
     routed = Routed()
     boxes = None
+    opened = {}
+
+    def scaled(values):
+        return [round(value * routed.units) + routed.die[index % 2] for index, value in enumerate(values)]
+
     for section, words in def_statements(path):
         where = f"{path} {section or 'header'} {' '.join(words[:2])}"
         if section is None:
@@ -331,9 +415,16 @@ def read_routed(path, obstructions):
                     raise LayoutError(f"{path} gives no units or die area ahead of its wiring")
                 boxes = {}
                 for layer, *values in obstructions:
-                    box = [round(value * routed.units) + routed.die[index % 2] for index, value in enumerate(values)]
-                    boxes.setdefault(layer, []).append(box)
-            read_wiring(routed, words, boxes, where)
+                    boxes.setdefault(layer, []).append(scaled(values))
+
+                # Try the largest obstructions first, since they hold most end points
+                for layer_boxes in boxes.values():
+                    layer_boxes.sort(key=lambda box: (box[2] - box[0]) * (box[3] - box[1]), reverse=True)
+                for layer, *values, name in openings:
+                    if name in routed.pins:
+                        net = opened.setdefault(routed.pins[name].net, {})
+                        net.setdefault(layer, []).append(scaled(values))
+            read_wiring(routed, words, boxes, opened, where)
     if routed.units is None or routed.die is None:
         raise LayoutError(f"{path} gives no units or die area")
     return routed
@@ -350,7 +441,11 @@ def check_abstract(lef_path, def_path, tech_lef):
         shift = abstract.origin * 2
         obstructions = [(layer, *(value + offset for value, offset in zip(values, shift)))
                         for layer, *values in abstract.obstructions]
-        routed = read_routed(def_path, obstructions)
+        clearances = layer_clearances(tech_lef)
+        openings = pin_openings(abstract, clearances)
+        shifted = [(layer, *(value + offset for value, offset in zip(values, shift)), name)
+                   for layer, *values, name in openings]
+        routed = read_routed(def_path, obstructions, shifted)
         technology = layout_files.read_lef([tech_lef])
     except (OSError, LayoutError, ValueError, IndexError) as error:
         return [f"not checked: {error}"], ""
@@ -418,10 +513,18 @@ def check_abstract(lef_path, def_path, tech_lef):
         if not inside(rect[1:], die):
             faults.append(f"obstruction {shown(rect)} reaches outside the macro")
 
-    # Every wire of the block under an obstruction of its layer
+    # Every signal pin and its way to the die edge free of the obstructions of its layer
+    for *values, name in pin_openings(abstract, dict.fromkeys(clearances, 0.0)):
+        way = converted(values, f"pin {name}")
+        if any(rect[0] == way[0] and way[1] < rect[3] and rect[1] < way[3] and way[2] < rect[4] and rect[2] < way[4]
+               for rect in boxes):
+            faults.append(f"pin {name} or its way to the die edge lies under an obstruction on {way[0]}")
+
+    # Every wire of the block under an obstruction of its layer, or in an opening of its own pin
     for layer, (count, first) in sorted(routed.outside.items()):
         faults.append(f"{count} of {routed.wire_points[layer]} wire end points on {layer} lie outside its "
-                      f"obstructions, the first at ({first[0] / units:g} {first[1] / units:g})")
+                      f"obstructions and their own pins' openings, the first at ({first[0] / units:g} "
+                      f"{first[1] / units:g})")
 
     # No obstruction on a routing layer above those the block uses
     used = set(routed.wire_points) | {rect[0] for pin in routed.pins.values() for rect in pin.rects}
@@ -432,8 +535,11 @@ def check_abstract(lef_path, def_path, tech_lef):
 
     points = sum(routed.wire_points.values())
     outside = sum(count for count, _ in routed.outside.values())
+    opened = sum(routed.opened.values())
     summary = (f"SIZE {width / units:g} by {height / units:g}, {len(abstract.pins)} pins as in the DEF, "
-               f"obstructions on {' '.join(layers)} over {points - outside:,} of {points:,} wire end points")
+               f"{len(openings)} signal pins open to the die edge, obstructions on {' '.join(layers)} over "
+               f"{points - outside - opened:,} of {points:,} wire end points and {opened:,} in the openings "
+               f"of their own pins")
     return faults, summary
 
 

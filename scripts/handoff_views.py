@@ -46,7 +46,10 @@ VIEWS = [
          "flow/final.tcl: the routed DEF streamed with the kit's cell layouts by flow/gds_merge.py, "
          "the 32 fakeram_32x46 macros as empty cells", b"\x00\x06\x00\x02"),
     View("idu.lef", "final/idu.lef", "all", "all",
-         "flow/final.tcl: write_abstract_lef -bloat_occupied_layers on the routed database", b"MACRO idu"),
+         "flow/final.tcl: write_abstract_lef -bloat_occupied_layers on the routed database, with each signal "
+         "pin and its way to the die edge opened by scripts/abstract_pins.py, clear of the rest by the layer's "
+         "widest spacing, and other nets' metal inside the openings kept from write_abstract_lef -bloat_factor 0",
+         b"MACRO idu"),
     View("idu.v", "final/idu.v", "all", "all",
          "flow/final.tcl: write_verilog of the routed database without taps, fill and decap cells", b"module idu"),
     View("idu.spef", "final/idu.spef", "all", "all",
