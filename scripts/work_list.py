@@ -42,7 +42,8 @@ def kind(start, end):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("folder", help="folder with work_list.tsv and worst.rpt")
-    parser.add_argument("--def", dest="def_file", required=True, help="the stage's DEF, for the spans")
+    parser.add_argument("--def", dest="def_file", help="the stage's DEF, for the spans")
+    parser.add_argument("--counts", action="store_true", help="count the endpoints of each group alone")
     parser.add_argument("--title", required=True)
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
@@ -53,13 +54,18 @@ def main():
         sys.exit(f"work-list: FAILED: missing {table_file}")
     with open(table_file) as handle:
         ends = list(csv.DictReader(handle, delimiter="\t"))
-    with open(os.path.join(arguments.folder, "clocks.txt")) as handle:
-        ideal = handle.read().strip() == "ideal"
     groups = {}
     for end in ends:
         key = (kind(end["start"], end["end"]), unit(end["start"]), unit(end["end"]))
         groups.setdefault(key, []).append(end)
     print(f"work-list: {len(ends)} endpoints in {len(groups)} groups")
+    if arguments.counts:
+        write_counts(groups, arguments)
+        return
+    if not arguments.def_file:
+        sys.exit("work-list: FAILED: --def is needed unless --counts is given")
+    with open(os.path.join(arguments.folder, "clocks.txt")) as handle:
+        ideal = handle.read().strip() == "ideal"
 
     # Measure the worst path of each group from the full report
     paths = {(path.start, path.end): path
@@ -92,6 +98,22 @@ def main():
               "Skew (ps)", "Limited by"]
     lines = [f".. list-table:: {arguments.title}", "   :header-rows: 1", ""]
     for row in [header] + rows:
+        lines.append(f"   * - {row[0]}")
+        lines.extend(f"     - {cell}" for cell in row[1:])
+    with open(arguments.out, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    print(f"work-list: wrote {arguments.out}")
+
+
+def write_counts(groups, arguments):
+    rows = []
+    for key, members in sorted(groups.items(), key=lambda item: min(float(end["slack_ps"]) for end in item[1])):
+        worst = min(members, key=lambda end: float(end["slack_ps"]))
+        rows.append([key[0], f"{key[1]} to {key[2]}", str(len(members)), f"{float(worst['slack_ps']):+.1f}",
+                     f"``{worst['start']}``", f"``{worst['end']}``"])
+    lines = [f".. list-table:: {arguments.title}", "   :header-rows: 1", ""]
+    for row in [["Class", "Units", "Endpoints", "Worst (ps)", "Start", "End"]] + rows:
         lines.append(f"   * - {row[0]}")
         lines.extend(f"     - {cell}" for cell in row[1:])
     with open(arguments.out, "w") as handle:
