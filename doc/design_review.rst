@@ -203,8 +203,9 @@ Release 1.1 review
        0, in the patch and in the metal change alike. The slack there was measured on
        the start before the spare groups were chosen.
      - ``atype`` of eco1 (bit 4 written 72 times over windows and buffers full of
-       A-type bundles, at every offset from a group split), equivalence of the eco1
-       layout with the eco1 RTL
+       A-type bundles, at every offset from a group split), ``full_window`` (six A-type
+       bundles in the thread's window at each of eight writes, both directions),
+       equivalence of the eco1 layout with the eco1 RTL
    * - E2
      - With a reset value meaning "use on", a reset alone in mid-traffic turned the
        unapproved use back on, and the first MII bundle after reset sent an add to M0
@@ -241,3 +242,85 @@ Release 1.1 review
        recorded from the released final layout (``eco/eco1.start``), and fails otherwise.
      - The hash check, failing on a start with one cell moved (CI step
        ``eco-start-fails``, and once on the ECO stage itself in ``runs/eco1.rst``)
+
+Release 1.2 review
+------------------
+
+The rows of this section carry the ids of the speed-grade review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The plan kept flops LVT on the claim that the kit has no SLVT sequential cells,
+       but it has SLVT flops, scan flops and clock gates. Mapped to SLVT, a scan flop
+       launches 3.4 ps sooner at FF on every path, shift paths included, against eco1's
+       +5.9 ps of hold, and 12,000 flops would use most of the 32% share.
+     - serious
+     - No SLVT sequential cell is used in synthesis or layout (the flow reads no SLVT
+       sequential Liberty). The SLVT share check reports sequential SLVT cells apart
+       and fails on any that ``flow/slvt_sequential.txt`` does not name.
+     - ``make slvt-share REVISION=fast`` (12.8%, 0 sequential), CI step
+       ``slvt-share-fails`` (one scan flop made SLVT), hold at FF in both modes from
+       sign-off (+5.8 ps)
+   * - S2
+     - Template decodes precomputed in the window, or a re-encoded ``u_window.head``,
+       add or change registers, so the fast RTL no longer matches the eco1 RTL register
+       for register.
+     - serious
+     - Only combinational structure inside a stage is allowed beyond clock balance and
+       SLVT, and every eco1 register keeps its next-state function.
+     - ``make fast-rtl-equiv`` in CI, and CI step ``fast-rtl-equiv-fails`` on
+       ``tests/formal/fast_bad.patch``
+   * - S3
+     - A macro's energy for each access is fixed, so at 869 ps each macro draws about
+       1.31 mW of the specification's share. Counted at 1.2 mW, the drop over the bank
+       rows could pass 3% in the fast part while the figure stayed under it.
+     - serious
+     - The fast limits count 1.32 mW a macro, and the straps over the bank rows are
+       judged again.
+     - Static IR drop of the fast layout from sign-off: 1.48% VDD and 1.37% VSS, both
+       worst at bank macros
+   * - S4
+     - The work list took only the worst path of each class, so a loop path without the
+       38 ps of skew would not have been listed.
+     - minor
+     - The work list is every failing endpoint, grouped by class.
+     - ``make work-list REVISION=fast`` on the first placement (153 endpoints, 7
+       groups), and the 146 endpoints under +83 ps of the eco1 sign-off, in
+       ``runs/speed-grade-trial.rst``
+   * - S5
+     - The 409 ps from an issue-ready pin to the clock-gate enables ignored the lead of
+       the gate's clock pin over the registers.
+     - minor
+     - The budget subtracts the lead and the gate's setup (195 ps left in the fast
+       layout).
+     - Input-to-register paths at SS from sign-off (+17.1 ps, ``runs/paths-1.2-fast.rst``)
+   * - S6
+     - "The release states the fastest clock that signed off" cannot happen, because the
+       locked period is 0.869 ns.
+     - minor
+     - A miss stays in ``signoff/pending`` with its best slack and cause, and the README
+       says that the fast part is not signed off.
+     - README and pending list at release 1.2
+   * - S7
+     - Cycle-for-cycle equality fails at the scan outputs, which carry the last flop of
+       each chain, stitched from the fast placement.
+     - minor
+     - The equality holds at the functional ports with ``scan_en`` low, and the fast
+       part's test patterns are its own.
+     - The locked testbench on the fast RTL and netlist (sign-off ``bench``,
+       ``gatesim``), scan shift through every fast chain (``make scan-shift
+       REVISION=fast``)
+   * - S8
+     - A fourth full-size flow in CI was said to fit in 30 minutes without a measured
+       figure.
+     - minor
+     - CI time is measured with the fast steps.
+     - CI run time recorded in ``runs/release-1.2.rst``

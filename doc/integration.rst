@@ -1,22 +1,23 @@
 Integration notes
 =================
 
-``idu`` is delivered as one hardened block for each core, in one outline for its three
-revisions: the base, the final, and eco1, the final revision's layout with the
-metal-only ECO 1 (`Spare cells and ECO 1`_). You build every view from a checkout with
-``make flow`` (base), ``make flow REVISION=final`` or ``make flow REVISION=eco1``. The
-views of the final revision are written under ``build/revision-final`` and those of eco1
-under ``build/revision-eco1`` instead of ``build``.
+``idu`` is delivered as one hardened block for each core, in one outline for its four
+revisions: the base, the final, eco1, the final revision's layout with the metal-only
+ECO 1 (`Spare cells and ECO 1`_), and fast, eco1's function laid out for 1.15 GHz
+(`Fast part`_). You build every view from a checkout with ``make flow`` (base) or
+``make flow REVISION=final``, ``eco1`` or ``fast``. The views of a later revision are
+written under ``build/revision-<name>`` instead of ``build``.
 
 Views
 -----
 
-``make handoff`` collects the views of the three revisions from the final stage into
-``build/handoff/base/``, ``build/handoff/final/`` and ``build/handoff/eco1/`` and checks
-them, and ``make handoff REVISION=final`` does one revision. The target reads what ``make flow``
+``make handoff`` collects the views of the four revisions from the final stage into
+``build/handoff/<revision>/`` and checks them, and ``make handoff REVISION=final`` does
+one revision. The target reads what ``make flow``
 wrote and stops if a file of the final stage is missing. It writes only the shift-mode
 constraints itself. ``BUILD=<folder>`` points it at another build folder, inside which
-the later revisions' builds are ``revision-final`` and ``revision-eco1``. Each folder holds the files below and
+the later revisions' builds are ``revision-final``, ``revision-eco1`` and
+``revision-fast``. Each folder holds the files below and
 ``manifest.csv``, which gives every file's revision, corner, mode, size, SHA-256 and how
 it was made.
 
@@ -36,8 +37,9 @@ it was made.
    * - ``idu.lef``
      - all
      - all
-     - ``flow/final.tcl``: abstract of the routed block, occupied layers bloated
-     - the abstract check, against the routed DEF
+     - ``flow/final.tcl`` and ``scripts/abstract_pins.py``: abstract of the routed
+       block, occupied layers blocked with an opening for each signal pin
+     - the abstract check, against the routed DEF, and the chip-level route
    * - ``idu.v``
      - all
      - all
@@ -83,15 +85,30 @@ checks (``scripts/handoff_checks.py``):
   counted from the die's lower left. Every obstruction must lie inside the outline on a
   layer of the kit's technology LEF, and none on a routing layer above the highest one
   that the block uses. On each layer, the obstructions must cover the end points of all
-  of the DEF's wires and vias.
+  of the DEF's wires and vias, except the pin's own net inside its opening, and no
+  obstruction may cover a signal pin or its way to the nearest edge.
+- The chip-level route (``make top-route``, ``flow/top_route.tcl``) places the block from
+  ``idu.lef`` in a top 17.28 um larger on every side, gives each signal pin a top-level
+  pin on the nearest edge of the top, on the same layer and track, and routes every net
+  on M2 to M7. It fails on any router DRC violation, unrouted net or open, and on any
+  wire that runs through an obstruction of the abstract.
 - The constraint check reads each of the three SDC files in an OpenSTA session of its
   own, on ``idu.v`` with the SS libraries. It fails on any error in the session and on
   any warning while the SDC is read, such as ``port 'x' not found``, so every command
   must find every object that it names.
 
-Both checks were seen to fail on bad inputs. With one pin of the base's LEF moved by
+The checks were seen to fail on bad inputs. With one pin of the base's LEF moved by
 0.144 um or renamed, the abstract check named that pin, and with one port misspelt in
-``idu_func.sdc``, the constraint check gave OpenSTA's warning for that line.
+``idu_func.sdc``, the constraint check gave OpenSTA's warning for that line. On the
+abstract of release 1.1, whose obstructions covered the pins, the abstract check gave
+2,756 faults and the chip-level route 2,756 wires through an obstruction, with no router
+DRC violation. The router alone does not catch a covered pin, so the route counts those
+wires itself. With one pin covered, each check named that pin.
+
+Each signal pin's opening runs from the pin to the nearest edge of the block, 0.072 um
+wider on each side than the pin (the widest spacing of M4 to M7), because the kit spaces
+an obstruction by its drawn width. Metal of other nets inside an opening stays blocked.
+Reach each pin from the edge, along its own layer and track.
 
 The kit's extraction rules hold a single process corner, so one SPEF serves all three
 corners, which differ in their cell libraries alone.
@@ -200,9 +217,8 @@ What was not checked
   is an estimate, and so are its power and the IR drop.
 - The models were compared for a sample of 68 ports at two points of their tables, and
   their clock latency, minimum period and pulse width groups were not compared.
-- The abstract was compared with the DEF, but no chip-level floorplan or router has read
-  it. Its obstructions cover the whole outline on every layer that the block uses, the
-  pins' own layers included, so the router's access to the pins was not tried.
+- The abstract was routed to by the chip-level route check alone, with the same router
+  that built the block. No other chip router has read it.
 - The constraint check shows that every object exists, not that the values are right.
 
 Outline and pins
@@ -214,10 +230,10 @@ Signal routing stays on M1 to M7. The supply pins are the M9 straps, 1.6 um wide
 10.8 um pitch, VDD and VSS alternating. You must feed every M9 strap, because the IR
 drop of the block was judged with each strap fed over its whole length.
 
-``make same-outline`` compares the DEFs of the final and eco1 revisions with the base's
-(die, rows, macros and every pin). The sign-off configuration holds the final revision's
-ports, pins, pin order and outline to the base's layout, and eco1's base layers, ports,
-pins, pin order and outline to the final revision's.
+``make same-outline`` compares the DEFs of the final, eco1 and fast revisions with the
+base's (die, rows, macros and every pin). The sign-off configurations hold the final
+and fast revisions' ports, pins, pin order and outline to the base's layout, and eco1's
+base layers, ports, pins, pin order and outline to the final revision's.
 
 Clock
 -----
@@ -310,3 +326,41 @@ assignment, software writes ``CTRL`` with bit 4 set after every reset, for examp
 The write takes effect at the end of the cycle in which it is performed, and every group
 dispersed after that uses the new rule, whatever the buffer and window hold. Bits 3:0
 keep their meaning and their reset value of 0xF.
+
+Fast part
+---------
+
+The fast revision is the 1.15 GHz part: eco1's function, with its functional clock at
+869 ps. Nothing differs at the functional ports. With ``scan_en`` low it matches eco1 in
+every cycle, ``ID`` 0x49445503 and ``CTRL`` bit 4 included, and every port budget, pin,
+pin order and the outline are the base's. It carries the same 60 spare groups, placed as
+in the final revision.
+
+What differs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Fast part
+   * - Functional clock
+     - 869 ps, with the same uncertainty, derate and port budgets; scan shift stays at
+       10 ns
+   * - Timing views
+     - Its own ``idu_slow.lib``, ``idu_typical.lib``, ``idu_fast.lib`` and SDC files, in
+       ``build/handoff/fast/``; the period in ``idu_func.sdc`` is 869
+   * - Layout and netlist
+     - Its own placement, clock tree and routing, so its GDS, LEF obstructions, SPEF and
+       netlist differ from eco1's
+   * - Scan
+     - Its own chains, stitched by placement, so the scan outputs and the test patterns
+       are its own
+   * - Power at TT
+     - 177.2 mW at 1.15 GHz with 1.32 mW a macro, against 162.3 mW for eco1 at 1.05 GHz
+       (estimates, as for every revision)
+   * - Static IR drop
+     - 1.48% on VDD and 1.37% on VSS, worst at bank macros, with the same grid
+
+Software programs the fast part as eco1, with ``CTRL`` bit 4 written after every reset
+for the final revision's port assignment.
+

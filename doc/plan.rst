@@ -514,3 +514,121 @@ Two SLVT gate levels with a few um of wire take about 20 ps of that.
 A target that three well-founded metal-only attempts miss stays in ``signoff/pending``
 with its best figure and cause. No change of the base layers stands in, because new base
 layers are what the ECO exists to avoid.
+
+Release 1.2: speed grade at 1.15 GHz
+------------------------------------
+
+The core also ships as a faster part. The fast revision is eco1's function laid out
+again at 869 ps (1.1507 GHz) in the base's outline, with the base's pins and pin order
+and every other target of the specification unchanged. Base, final and eco1 stay as
+released. With ``scan_en`` low, the fast part matches eco1 in every cycle at every
+functional port, ``ID`` 0x49445503 included. Its scan chains are stitched from its own
+placement, so the scan outputs and the test patterns are its own.
+
+Fast RTL
+~~~~~~~~
+
+The fast RTL is the eco1 RTL (``eco/final.patch``, then ``eco/eco1.patch``, on a copy)
+with ``eco/fast.patch`` after it. That patch may only restructure or duplicate logic
+inside a pipeline stage. Every eco1 register keeps its next-state function, and no
+register moves across logic, no stage is added and no stall changes.
+``make fast-rtl-equiv`` proves this with the equivalence tool: it synthesizes both RTLs
+with every register kept, proves each netlist against its own RTL, and then proves the
+two netlists equal register for register, with the macros compared at their pins. It
+fails on ``tests/formal/fast_bad.patch``, which changes the next state of
+``u_window.count``. Because ``CTRL`` bit 4 is a plain register in this RTL, the fast
+layout carries no ECO.
+
+At this release ``eco/fast.patch`` is empty. The eco1 RTL met 869 ps with the final
+revision's recipe, and the one restructure that was tried lost slack at global route
+(``runs/speed-grade-trial.rst``).
+
+Budgets at 869 ps
+~~~~~~~~~~~~~~~~~
+
+The uncertainty (30 ps setup, 8 ps hold), the 5% derate and the port budgets stay as
+they are, because the outside time is the neighbouring units' clock-to-output and the
+wires across the core. Only the core's share shrinks, by 83 ps:
+
+* Issue ready to the crossbar clock-gate enables. The budget from the pin is
+  869 - 430 - 30 = 409 ps, less the lead of the gate's clock pin over the registers' mean
+  arrival, from which the input delay counts, and less the gate's setup. In the fast
+  layout at SS the holding gate of lane 1 is clocked 130 ps ahead of the mean and
+  ``ICGx8DC`` needs 84 ps of setup, which leaves 195 ps for the derated cone, or 185 ps of
+  cell and wire delay at the 5% derate.
+* Issue-port outputs. 869 - 520 - 30 = 319 ps from the port registers, which stand within
+  20 um of their pins.
+* Register to register. 869 - 30 = 839 ps less setup, derate and skew, against 922 ps at
+  952 ps.
+* Scan shift stays at 100 MHz with 4 ns of each port's budget.
+
+Work list and SLVT
+~~~~~~~~~~~~~~~~~~
+
+Every endpoint under +83 ps in the eco1 sign-off (146) was looked at, and the work list
+is every endpoint that fails at SS on the first placement at 869 ps, grouped by class
+(``make work-list REVISION=fast``). The levers, in order, are SLVT on the failing cones,
+clock balance of the loop's launch and capture, the issue-ready term at the last gate of
+each enable, a prefix form of the ``u_config`` counter increments, a shorter bank
+chip-enable cone, and only then combinational structure inside D0. A fix is judged at
+placement or global route, and a worse result is not kept.
+
+SLVT stays within 32% of the cells and goes where the repair after the tree finds
+failing cones. The kit has SLVT flip-flops, scan flops and clock gates, but the flow
+reads no SLVT sequential Liberty, so neither synthesis nor layout can map to them. An
+SLVT scan flop would launch about 10 ps sooner at SS but take about 3 ps of hold at FF
+from every path it launches, shift paths included. ``scripts/slvt_share.py`` reports
+sequential SLVT cells apart and fails on any that ``flow/slvt_sequential.txt`` does not
+name. The list is empty, because no recorded worst path called for an SLVT register.
+Faster cells shorten the hold paths at FF, so hold is mended with LVT delay cells
+(``HB1xp67`` to ``HB4xp67``) after the tree and again after routing.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Dynamic power grows with the clock, by about 10%. The specification's 1.2 mW a macro is
+an energy for each access at 1.05 GHz, so the fast limits count 1.32 mW a macro
+(952/869, rounded up), and the straps over the bank rows are judged again against 3% on
+each rail. The fast layout keeps the base's grid.
+
+Targets
+~~~~~~~
+
+.. list-table:: Fast revision targets
+   :header-rows: 1
+
+   * - Target
+     - Bound
+     - Check
+   * - Function
+     - Equal to the eco1 RTL register for register; the locked testbench and eco1 cases
+       at 2.00 bundles a cycle
+     - ``make fast-rtl-equiv``, sign-off ``bench``, ``equiv``
+   * - Setup at SS, hold at FF
+     - 869 ps in ``func``, 10 ns in ``shift``, hold met in both
+     - Sign-off ``slack``
+   * - Die, rows, pins, pin order
+     - The base's
+     - Sign-off ``frozen``, ``make same-outline``
+   * - Macro places
+     - The base's, unless a recorded worst path calls for a move
+     - ``make check-floorplan REVISION=fast``
+   * - Port registers
+     - Within 20 um of their pins
+     - ``make check-floorplan REVISION=fast``
+   * - Spare groups
+     - Placed as in the final revision, every site within 25 um of each kind
+     - ``make check-floorplan REVISION=fast``
+   * - Placed utilization
+     - 52 to 57%, 1% above the final revision's window for repair and upsizing
+     - ``make check-floorplan REVISION=fast``
+   * - SLVT share
+     - At most 32% of cells, no sequential SLVT cell that the list does not name
+     - ``make slvt-share REVISION=fast``
+   * - Static IR drop
+     - At most 3% on each rail, 1.32 mW a macro
+     - Sign-off ``ir``
+
+If three different, well-founded attempts miss a target, it stays in
+``signoff/pending`` with its best figure and cause, and the README says that the fast
+part is not signed off.
