@@ -330,6 +330,46 @@ decided something stands beside this table.
      - 0
      - 10,403
      - ``signoff-1.2.rst``
+   * - a3edb40, clean clone
+     - base
+     - release sign-off, SIGNOFF PASS
+     - +53.7
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 10,243
+     - ``release-1.2.rst``
+   * - a3edb40, clean clone
+     - final
+     - release sign-off, SIGNOFF PASS
+     - +26.8
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 10,295
+     - ``release-1.2.rst``
+   * - a3edb40, clean clone
+     - eco1
+     - release sign-off, SIGNOFF PASS
+     - +28.4
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - the final's
+     - ``release-1.2.rst``
+   * - a3edb40, clean clone
+     - fast
+     - release sign-off, SIGNOFF PASS
+     - +17.1
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 10,403
+     - ``release-1.2.rst``
 
 The area column is taken at placement. Slack is at 869 ps for the fast revision. The clock tree, hold buffers and repair raise
 the routed base to 10,863 um2 (57% of the core) at commit 7357e7f. Slack in the
