@@ -89,3 +89,14 @@ min = 0.99
 [[goal]]
 figure = "die_area_um2"
 max = 19745
+
+# Power at TT on the four-thread workload at 1.15 GHz, with the clock, flops and logic
+# 5% under the 31.4 mW of the first fast layout and the macros' estimate unchanged
+[[goal]]
+figure = "power_mw"
+max = 175.6
+
+# Standard-cell area, routed, no more than the final revision's at 952 ps
+[[goal]]
+figure = "cell_area_um2"
+max = 8761
