@@ -213,9 +213,12 @@ check-reports: reports
 	@python3 scripts/check_flow_reports.py --revision $(REVISION) --build $(BUILD)
 
 # SLVT share of the cells
+# SLVT share of the cells, and for the fast revision their count, at most the
+# release 1.2 layout's
+SLVT_MAX_CELLS := $(if $(filter fast,$(REVISION)),7983)
 .PHONY: slvt-share
 slvt-share:
-	@python3 scripts/slvt_share.py $(CHECK_NETLIST)
+	@python3 scripts/slvt_share.py $(CHECK_NETLIST) $(if $(SLVT_MAX_CELLS),--max-cells $(SLVT_MAX_CELLS))
 
 # Final revision's RTL: the base RTL with eco/final.patch applied to a copy, for eco1
 # eco/eco1.patch after it, and for fast eco/fast.patch after both
@@ -334,7 +337,7 @@ signoff-revision: $(if $(filter-out base,$(REVISION)),base-flow) flow
 
 # The project's own checks of the routed layout, each printing its figure
 OWN_CHECKS := check-reports check-floorplan slvt-share equivalence four-state four-state-netlist scan-shift clock-report \
-  $(if $(filter eco1,$(REVISION)),eco-targets)
+  $(if $(filter eco1,$(REVISION)),eco-targets) $(if $(filter fast,$(REVISION)),delay-cells)
 own-checks:
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
@@ -485,6 +488,108 @@ ROUTED_DEF ?= $(BUILD)/final/idu.def
 .PHONY: routing-margin
 routing-margin:
 	@python3 scripts/routing_margin.py --revision $(REVISION) --def $(ROUTED_DEF) --out build/routing-margin/$(REVISION)
+
+# Power and area audit of a layout: power by class, unit and threshold voltage from
+# the sign-off command's power check, every delay cell with the endpoint that it pads,
+# every flop by its clock gate, and the clock arrival of each gate group. The power
+# check runs on AUDIT_BUILD unless AUDIT_POWER_FROM names a sign-off folder that holds
+# its tables. The design file is copied with its RTL taken from AUDIT_BUILD, because
+# the revision's own lists the RTL of $(BUILD).
+AUDIT_BUILD ?= $(BUILD)
+AUDIT_OUT ?= build/power-audit/$(REVISION)
+AUDIT_POWER_FROM ?=
+AUDIT_PATHS ?= runs/paths-1.2-$(REVISION).rst
+AUDIT_SIGNOFF = $(or $(AUDIT_POWER_FROM),$(AUDIT_OUT)/signoff)
+AUDIT_TIMING = $(AUDIT_OUT)/timing
+AUDIT_SCRIPT = python3 scripts/power_audit.py
+
+# Time one mode at one corner on the routed database: $(1) mode, $(2) corner, $(3) SDC,
+# $(4) Liberty files, $(5) folder of the tables
+audit_timing = env AUDIT_MODE=$(1) AUDIT_CORNER=$(2) AUDIT_SDC=$(3) AUDIT_LIBS="$(4)" \
+  AUDIT_DB=$(AUDIT_BUILD)/final/idu.odb AUDIT_SPEF=$(AUDIT_BUILD)/final/idu.spef AUDIT_OUT=$(5) \
+  NUM_CORES=$(NUM_CORES) $(PNR) flow/power_audit.tcl > $(5)/$(1)_$(2).log 2>&1 \
+  || { grep -h -e '^power-audit' -e 'rror' $(5)/$(1)_$(2).log; exit 1; }; \
+  grep -h '^power-audit' $(5)/$(1)_$(2).log
+
+.PHONY: power-audit power-audit-power power-audit-timing delay-cells power-audit-fails
+# Time both modes at FF, and func at SS and TT, for the delay cells and clock arrivals
+define power_audit_timing
+	@mkdir -p $(AUDIT_TIMING)
+	@$(call audit_timing,func,FF,$(FUNC_SDC),$(FAST_LIB_FILES),$(AUDIT_TIMING))
+	@$(call audit_timing,shift,FF,$(SHIFT_SDC),$(FAST_LIB_FILES),$(AUDIT_TIMING))
+	@$(call audit_timing,func,SS,$(FUNC_SDC),$(SLOW_LIB_FILES),$(AUDIT_TIMING))
+	@$(call audit_timing,func,TT,$(FUNC_SDC),$(TYPICAL_LIB_FILES),$(AUDIT_TIMING))
+endef
+
+power-audit: power-audit-power
+	$(power_audit_timing)
+	@$(AUDIT_SCRIPT) delay-cells --timing $(AUDIT_TIMING) --netlist $(AUDIT_BUILD)/final/idu.v \
+	  --table $(AUDIT_SIGNOFF)/power/instances.tsv --out $(AUDIT_OUT)
+	@$(AUDIT_SCRIPT) gates --timing $(AUDIT_TIMING) --table $(AUDIT_SIGNOFF)/power/instances.tsv \
+	  --activity $(AUDIT_SIGNOFF)/activity/activity.tcl --netlist $(AUDIT_BUILD)/final/idu.v \
+	  --period-ps $(IDU_PERIOD_PS) --out $(AUDIT_OUT)
+	@$(AUDIT_SCRIPT) skew --timing $(AUDIT_TIMING) $(if $(wildcard $(AUDIT_PATHS)),--paths $(AUDIT_PATHS)) \
+	  --out $(AUDIT_OUT)
+	@cat $(addprefix $(AUDIT_OUT)/,power.rst delay_cells.rst gates.rst skew.rst) > $(AUDIT_OUT)/tables.rst
+	@echo "power-audit: tables in $(AUDIT_OUT)/tables.rst, every instance in the .tsv files beside it"
+
+power-audit-power:
+	@mkdir -p $(AUDIT_OUT)
+	@if [ -z "$(AUDIT_POWER_FROM)" ]; then \
+	  if [ "$(REVISION)" = base ]; then echo "power-audit: the base's sign-off configuration names no build folder"; exit 1; fi; \
+	  sed 's#"$(BUILD)/rtl/#"$(AUDIT_BUILD)/rtl/#' $(DESIGN_FILE) > $(AUDIT_OUT)/design.json; \
+	  echo "power-audit: power of $(AUDIT_BUILD) on the workload, log in $(AUDIT_OUT)/signoff.log"; \
+	  signoff run $(SIGNOFF_CONFIG) -D revision=$(REVISION) -D design=$(AUDIT_OUT)/design.json \
+	    -D build=$(AUDIT_BUILD) --only power -j $(NUM_CORES) --out $(AUDIT_OUT)/signoff > $(AUDIT_OUT)/signoff.log 2>&1 || true; \
+	  grep -E '^(PASS|FAIL) +power|^figures|^SIGNOFF' $(AUDIT_OUT)/signoff.log || true; \
+	  grep -qE '^PASS +power' $(AUDIT_OUT)/signoff.log || { echo "power-audit: the power check failed"; exit 1; }; \
+	fi
+	@$(AUDIT_SCRIPT) power --table $(AUDIT_SIGNOFF)/power/instances.tsv --netlist $(AUDIT_BUILD)/final/idu.v \
+	  --report $(AUDIT_SIGNOFF)/report.json --out $(AUDIT_OUT)
+
+power-audit-timing:
+	$(power_audit_timing)
+
+# Delay cells of the routed layout, each with the endpoint that it pads, held to the
+# revision's bound (the fast revision's at most 4,500)
+DELAY_CELL_BOUND := $(if $(filter fast,$(REVISION)),4500)
+DELAY_CELLS_OUT := build/delay-cells/$(REVISION)
+
+delay-cells:
+	@mkdir -p $(DELAY_CELLS_OUT)
+	@$(call audit_timing,func,FF,$(FUNC_SDC),$(FAST_LIB_FILES),$(DELAY_CELLS_OUT))
+	@$(call audit_timing,shift,FF,$(SHIFT_SDC),$(FAST_LIB_FILES),$(DELAY_CELLS_OUT))
+	@$(AUDIT_SCRIPT) delay-cells --timing $(DELAY_CELLS_OUT) --netlist $(AUDIT_BUILD)/final/idu.v \
+	  $(if $(DELAY_CELL_BOUND),--max-cells $(DELAY_CELL_BOUND)) --out $(DELAY_CELLS_OUT)
+
+# The audit's checks failing on bad inputs: a delay cell that pads nothing, a missing
+# SPEF, an instance of no class, a missing power table, and an SLVT count over its bound
+AUDIT_FAILS_OUT := build/power-audit/fails
+audit_fails_timing = env AUDIT_MODE=$(1) AUDIT_CORNER=FF AUDIT_SDC=tests/audit/two_flops.sdc AUDIT_LIBS="$(FAST_LIB_FILES)" \
+  AUDIT_LEFS="$(TECH_LEF) $(SC_LEF) $(MACRO_LEF)" AUDIT_NETLIST=tests/audit/dangling_delay.v AUDIT_SPEF=$(2) \
+  AUDIT_OUT=$(AUDIT_FAILS_OUT) NUM_CORES=1 $(PNR) flow/power_audit.tcl > $(AUDIT_FAILS_OUT)/$(3).log 2>&1
+
+power-audit-fails:
+	@rm -rf $(AUDIT_FAILS_OUT)
+	@mkdir -p $(AUDIT_FAILS_OUT)
+	@$(call audit_fails_timing,func,tests/audit/dangling_delay.spef,func)
+	@$(call audit_fails_timing,shift,tests/audit/dangling_delay.spef,shift)
+	@! $(AUDIT_SCRIPT) delay-cells --timing $(AUDIT_FAILS_OUT) --out $(AUDIT_FAILS_OUT) \
+	  | tee $(AUDIT_FAILS_OUT)/delay-cells.log
+	@grep -q '^power audit: FAIL, 1 of 2 delay cells pad no endpoint that can be classified, such as hold1' \
+	  $(AUDIT_FAILS_OUT)/delay-cells.log
+	@! $(call audit_fails_timing,func,tests/audit/missing.spef,missing)
+	@grep -h '^power-audit' $(AUDIT_FAILS_OUT)/missing.log
+	@grep -q '^power-audit:func:FF: FAIL, missing tests/audit/missing.spef' $(AUDIT_FAILS_OUT)/missing.log
+	@! $(AUDIT_SCRIPT) power --table tests/audit/latch_power.tsv --netlist tests/audit/dangling_delay.v \
+	  --out $(AUDIT_FAILS_OUT) | tee $(AUDIT_FAILS_OUT)/power.log
+	@grep -q '^power audit: FAIL, 1 instance falls in no class, such as hold_latch' $(AUDIT_FAILS_OUT)/power.log
+	@! $(AUDIT_SCRIPT) power --table tests/audit/missing.tsv --netlist tests/audit/dangling_delay.v \
+	  --out $(AUDIT_FAILS_OUT) | tee $(AUDIT_FAILS_OUT)/table.log
+	@grep -q '^power audit: FAIL, no table tests/audit/missing.tsv' $(AUDIT_FAILS_OUT)/table.log
+	@! python3 scripts/slvt_share.py tests/audit/slvt_count.v --max-cells 2 | tee $(AUDIT_FAILS_OUT)/slvt.log
+	@grep -q '^slvt share: FAIL, 3 SLVT cells, above the bound of 2' $(AUDIT_FAILS_OUT)/slvt.log
+	@echo "power-audit-fails: every check failed on its bad input"
 
 # Continuous integration: the README's test command
 .PHONY: ci

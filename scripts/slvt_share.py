@@ -40,6 +40,7 @@ def main():
                                      "and hold its sequential SLVT cells to the allowed list.")
     parser.add_argument("design", help="Verilog netlist or DEF")
     parser.add_argument("--limit", type=float, default=LIMIT_PCT)
+    parser.add_argument("--max-cells", type=int, help="fail above this many SLVT cells")
     parser.add_argument("--allowed", default=ALLOWED,
                         help="instance-name patterns of the sequential SLVT cells allowed, each with its reason")
     arguments = parser.parse_args()
@@ -110,10 +111,14 @@ def main():
     if share > arguments.limit:
         print(f"slvt share: FAIL, {share:.1f}% is above the {arguments.limit:.0f}% limit in {arguments.design}")
         failed = True
+    if arguments.max_cells is not None and len(slvt) > arguments.max_cells:
+        print(f"slvt share: FAIL, {len(slvt)} SLVT cells, above the bound of {arguments.max_cells} in {arguments.design}")
+        failed = True
     if failed:
         return 1
-    print(f"slvt share: PASS, {share:.1f}% is within the {arguments.limit:.0f}% limit and every sequential SLVT "
-          f"cell is allowed in {arguments.design}")
+    bound = f", {len(slvt)} SLVT cells within the bound of {arguments.max_cells}," if arguments.max_cells is not None else ""
+    print(f"slvt share: PASS, {share:.1f}% is within the {arguments.limit:.0f}% limit{bound} and every sequential "
+          f"SLVT cell is allowed in {arguments.design}")
     return 0
 
 
