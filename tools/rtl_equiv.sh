@@ -30,6 +30,14 @@ script_dir=$(realpath "$(dirname "$0")")
 top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' "$DESIGN_FILE") || exit 1
 clocks=$(python3 -c 'import json, sys; print(", ".join(repr(c["port"]) for c in json.load(open(sys.argv[1]))["clocks"]))' "$DESIGN_FILE") || exit 1
 [ -n "$clocks" ] || { echo "rtl equivalence: FAIL, $DESIGN_FILE lists no clock"; exit 1; }
+clock_options=()
+for clock in $(python3 -c 'import json, sys; print(" ".join(c["port"] for c in json.load(open(sys.argv[1]))["clocks"]))' "$DESIGN_FILE"); do
+  clock_options+=(--clock "$clock")
+done
+liberty_options=()
+for lib in $SLOW_LIB_FILES; do
+  liberty_options+=(--liberty "$lib")
+done
 
 # Work in the real folder, because the checker refuses a path through a symbolic link
 # and inputs in its own folder
@@ -175,12 +183,29 @@ if [ $outcome -eq 0 ]; then
     "$against_rtl" || outcome=$?
 fi
 
+# Put every flip-flop behind a clock gate on the root clock with the gate's enable as a
+# hold multiplexer, on both sides, so that a gate that one side adds is compared by its
+# effect on the register's next state (unfold_clock_gates.py gives the reasoning)
+if [ $outcome -eq 0 ]; then
+  for side in reference candidate; do
+    echo "rtl equivalence: unfolding the clock gates of the $side"
+    if ! python3 "$script_dir/unfold_clock_gates.py" "${liberty_options[@]}" "${clock_options[@]}" \
+      "$work/$side/$top.v" "$work/$side/unfolded.v" > "$work/$side/unfold.log" 2>&1; then
+      tail -n 3 "$work/$side/unfold.log"
+      echo "rtl equivalence: FAIL, the clock gates of the $side were not unfolded"
+      outcome=2
+      break
+    fi
+    sed "s/^/rtl equivalence:   /" "$work/$side/unfold.log"
+  done
+fi
+
 # Give every flip-flop the same tag ($_DFF_) in place of the kind that synthesis
 # inferred ($_DFF_P_, $_DFFE_PP_), because a restructured enable can change the kind
 # and the checker pairs registers by their whole name
 if [ $outcome -eq 0 ]; then
   for side in reference candidate; do
-    python3 - "$work/$side/$top.v" "$work/$side/paired.v" << 'EOF' || outcome=2
+    python3 - "$work/$side/unfolded.v" "$work/$side/paired.v" << 'EOF' || outcome=2
 import re
 import sys
 
@@ -194,9 +219,13 @@ print(f"rtl equivalence: {len(names)} flip-flops of {sys.argv[1]} renamed for pa
 EOF
   done
 fi
+
+# Hold scan_en low, because the fast part must equal eco1 with scan enable low, and a
+# register that a new gate writes with data alone takes that data while scan_en opens
+# the gate
 if [ $outcome -eq 0 ]; then
   prove registers "$work/reference/paired.v" "$work/candidate/paired.v" "$work/candidate/stages" \
-    'registers: paired' || outcome=$?
+    "$(printf '%s\n' 'registers: paired' 'constants: {scan_en: 0}')" || outcome=$?
 fi
 
 seconds=$(( $(date +%s) - start ))
