@@ -76,6 +76,16 @@ fast_rtl_equiv_fails() {
 }
 step fast-rtl-equiv-fails fast_rtl_equiv_fails
 
+# The fast RTL check failing on a clock gate that misses a change of its registers
+fast_rtl_gate_fails() {
+  local log=build/ci/fast-rtl-gate-fails.log
+  make fast-rtl-equiv FAST_PATCH=tests/formal/fast_gate_bad.patch FAST_EQUIV_OUT=build/ci/fast-rtl-gate-bad NUM_CORES="$CORES" > "$log" 2>&1
+  local status=$?
+  grep '^rtl equivalence' "$log"
+  [ "$status" -ne 0 ] && grep -q '^rtl equivalence: DIFFERENT' "$log" && grep -q 'differs at u_bundle_buffer\.slot_valid\[' "$log"
+}
+step fast-rtl-gate-fails fast_rtl_gate_fails
+
 # The full-window case beside the locked eco1 cases, failing on the final RTL
 step window-eco1 make bench-window REVISION=eco1
 step window-fast make bench-window REVISION=fast
@@ -178,6 +188,9 @@ EOF
   [ "$status" -eq 1 ] && grep -q '^slvt share: FAIL, 1 sequential SLVT cell that' <<< "$output"
 }
 step slvt-share-fails slvt_share_fails
+
+# The audit's delay-cell, power and SLVT count checks failing on their bad inputs
+step power-audit-fails make power-audit-fails
 step same-outline make same-outline
 
 echo "ci: failed steps: ${failures[*]:-none}"
