@@ -30,3 +30,7 @@ EQUIVALENCE = tools/equiv.sh
 
 # Equivalence of two revisions' RTL, register for register
 RTL_EQUIVALENCE = tools/rtl_equiv.sh
+
+# Workload activity of a netlist for the power report: simulator build, workload run, SAIF
+ACTIVITY_VERSION := $(shell verilator --version 2>/dev/null)
+WORKLOAD_ACTIVITY = tools/workload_activity.sh
