@@ -27,6 +27,18 @@ export SYNTH_THREADS
 # Functional clock period in ps, read by the functional SDC
 export IDU_PERIOD_PS := $(if $(filter fast,$(REVISION)),869,952)
 
+# Scan chains stitched by location at placement, or again by clock leaf once the
+# tree is built (fast part)
+export IDU_SCAN_ORDER := $(if $(filter fast,$(REVISION)),clock,place)
+
+# Flow timing with scan_en free, or split into the functional mode with scan_en held
+# low and a shift hold pass of its own (fast part)
+export IDU_FLOW_MODES := $(if $(filter fast,$(REVISION)),split,free)
+
+# Hold repair on the extracted routes pads every end short of its margin and keeps
+# more in hand, or pads only the ends that miss (fast part)
+export IDU_HOLD_PADDING := $(if $(filter fast,$(REVISION)),missed,kept)
+
 # ASAP7 views, LVT first so that flops and clock gates are LVT. The SLVT set has
 # no sequential library, so SLVT is used for logic and buffers alone. The macro's
 # only Liberty is typical and goes last in every corner.
@@ -69,7 +81,7 @@ SDC_FILES := $(sort $(wildcard constraints/*.sdc)) /opt/signoff/sdc.tcl
 LEF_FILES := $(TECH_LEF) $(SC_LEF) $(MACRO_LEF) $(PLATFORM_DIR)/setRC.tcl
 SYNTH_KIT := $(SLOW_LIB_FILES) $(LEF_FILES)
 LAYOUT_KIT := $(sort $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(TYPICAL_LIB_FILES)) $(LEF_FILES)
-SETTINGS := $(PLATFORM_DIR) $(DONT_USE_CELLS) $(IDU_PERIOD_PS)
+SETTINGS := $(PLATFORM_DIR) $(DONT_USE_CELLS) $(IDU_PERIOD_PS) $(IDU_SCAN_ORDER) $(IDU_FLOW_MODES) $(IDU_HOLD_PADDING)
 
 # Run a stage when the hash of its inputs, command and settings differs from its
 # stamp: $(1) stage, $(2) input files, $(3) command, $(4) files it must write,
@@ -106,7 +118,7 @@ synth: $(if $(filter final eco1 fast,$(REVISION)),final-rtl)
 	@cat $(BUILD)/synth/reports/summary.txt $(BUILD)/synth/reports/units.txt
 
 # Layout stages, each reading the database of the one before
-STAGES := floorplan macros pdn pins place cts grt route eco final
+STAGES := floorplan macros pdn pins place cts grt route recover eco final
 PREVIOUS_floorplan := synth
 PREVIOUS_macros := floorplan
 PREVIOUS_pins := pdn
@@ -114,6 +126,7 @@ PREVIOUS_pdn := macros
 PREVIOUS_place := pins
 PREVIOUS_cts := place
 PREVIOUS_route := grt
+PREVIOUS_recover := route
 PREVIOUS_final := route
 
 # Eco1 is a metal-only change of the final revision's routed layout (the start): its
@@ -127,6 +140,11 @@ INPUT_eco := $(ECO_START)/idu.odb $(ECO_START)/idu.def eco/eco1.changes eco/eco1
 ENV_eco := ECO_CHANGES=$(CURDIR)/eco/eco1.changes ECO_START_HASH=$(CURDIR)/eco/eco1.start
 endif
 
+# The fast part gives spare setup slack back to power on the routed layout
+ifeq ($(REVISION),fast)
+PREVIOUS_final := recover
+endif
+
 # The final stage runs the abstract's pin openings from scripts/
 INPUT_final = $(BUILD)/$(PREVIOUS_final)/idu.odb scripts/abstract_pins.py scripts/handoff_checks.py scripts/layout_files.py
 
@@ -137,7 +155,7 @@ INPUT_floorplan := $(BUILD)/synth/idu.v
 STAGE_SCRIPTS := $(addprefix flow/,$(addsuffix .tcl,$(STAGES)))
 # Files that the stage scripts source or run, hashed with every stage
 FLOW_SHARED = $(addprefix flow/,common.tcl settings.tcl route_settings.tcl clock_report.tcl picture.tcl \
-  port_registers.tcl spares.tcl timing_model.tcl gds_merge.py unit_map.py congestion_map.py)
+  port_registers.tcl spares.tcl scan_order.tcl timing_model.tcl gds_merge.py unit_map.py congestion_map.py)
 
 define layout_stage
 .PHONY: $(1)
@@ -590,6 +608,46 @@ power-audit-fails:
 	@! python3 scripts/slvt_share.py tests/audit/slvt_count.v --max-cells 2 | tee $(AUDIT_FAILS_OUT)/slvt.log
 	@grep -q '^slvt share: FAIL, 3 SLVT cells, above the bound of 2' $(AUDIT_FAILS_OUT)/slvt.log
 	@echo "power-audit-fails: every check failed on its bad input"
+
+# Workload activity of the synthesized netlist over the testbench's measure windows,
+# and the power of a stage on it at TT
+POWER_STAGE ?= cts
+POWER_MIN_ANNOTATED ?= 0.5
+POWER_ACTIVITY ?= $(BUILD)/power-activity/activity.saif
+POWER_SCOPE := idu_tb/dut
+WORKLOAD_CASES := tests/cases/$(if $(filter eco1 fast,$(REVISION)),eco1,$(REVISION))
+WORKLOAD_TEST := workload4
+ACTIVITY_INPUTS := $(BUILD)/synth/idu.v $(RTL_DIR)/idu_pkg.sv tb/idu_tb.sv tb/models/fakeram_32x46.sv \
+  $(WORKLOAD_CASES)/$(WORKLOAD_TEST).cyc $(WORKLOAD_CASES)/$(WORKLOAD_TEST).ops scripts/cell_models.py \
+  tools/workload_activity.sh tools/workload_saif.py
+power_report_env = env STAGE=$(1) STAGE_IN=$(CURDIR)/$(BUILD)/$(POWER_STAGE) STAGE_OUT=$(CURDIR)/$(2) \
+  POWER_ACTIVITY=$(abspath $(3)) POWER_ACTIVITY_SCOPE=$(POWER_SCOPE) POWER_MIN_ANNOTATED=$(POWER_MIN_ANNOTATED) \
+  NUM_CORES=$(NUM_CORES)
+
+.PHONY: workload-activity power-report power-report-bad
+workload-activity:
+	@if [ ! -s $(BUILD)/synth/idu.v ]; then echo "power-activity: no netlist $(BUILD)/synth/idu.v"; exit 1; fi
+	$(call run_stage,power-activity,$(ACTIVITY_INPUTS),env STAGE=power-activity NUM_CORES=$(NUM_CORES) $(WORKLOAD_ACTIVITY) --netlist $(BUILD)/synth/idu.v --package $(RTL_DIR)/idu_pkg.sv --cases $(WORKLOAD_CASES) --test $(WORKLOAD_TEST) --period-ps $(IDU_PERIOD_PS) --out $(BUILD)/power-activity,$(BUILD)/power-activity/activity.saif,$(ACTIVITY_VERSION))
+
+power-report: $(if $(filter $(BUILD)/power-activity/activity.saif,$(POWER_ACTIVITY)),workload-activity)
+	@if [ ! -s $(BUILD)/$(POWER_STAGE)/idu.odb ]; then echo "power-$(POWER_STAGE): no database $(BUILD)/$(POWER_STAGE)/idu.odb"; exit 1; fi
+	$(call run_stage,power-$(POWER_STAGE),flow/power_report.tcl $(FLOW_SHARED) $(SDC_FILES) $(TYPICAL_LIB_FILES) $(LEF_FILES) $(BUILD)/$(POWER_STAGE)/idu.odb $(wildcard $(BUILD)/$(POWER_STAGE)/idu.spef) $(POWER_ACTIVITY),$(call power_report_env,power-$(POWER_STAGE),$(BUILD)/power-$(POWER_STAGE),$(POWER_ACTIVITY)) $(PNR) flow/power_report.tcl,$(BUILD)/power-$(POWER_STAGE)/power.rpt,$(PNR_VERSION))
+
+# The power report must stop on a missing activity file and on one that annotates too
+# few pins (tests/power/ports_only.saif names the design's ports alone)
+POWER_BAD_INPUTS := tests/power/ports_only.saif tests/power/no_such_file.saif
+power-report-bad:
+	@if [ ! -s $(BUILD)/$(POWER_STAGE)/idu.odb ]; then echo "power-bad: no database $(BUILD)/$(POWER_STAGE)/idu.odb"; exit 1; fi
+	@for activity in $(POWER_BAD_INPUTS); do \
+	  out=$(BUILD)/power-bad/$$(basename $$activity .saif); \
+	  mkdir -p $$out; \
+	  if $(call power_report_env,power-bad,$$out,$$activity) $(PNR) flow/power_report.tcl > $$out/power-bad.log 2>&1; then \
+	    echo "power-bad: FAIL, the report passed on $$activity"; exit 1; \
+	  fi; \
+	  reason=$$(grep -m1 -oE 'ERROR (no activity file|[0-9.]+% of the pins have an activity).*' $$out/power-bad.log); \
+	  if [ -z "$$reason" ]; then echo "power-bad: FAIL, the report on $$activity stopped for another reason, see $$out/power-bad.log"; exit 1; fi; \
+	  echo "power-bad: refused $$activity: $$reason"; \
+	done
 
 # Continuous integration: the README's test command
 .PHONY: ci

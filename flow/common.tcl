@@ -40,7 +40,10 @@ proc clock_tree_exists {} {
 }
 
 proc load_constraints {} {
-  read_sdc $::env(FLOW_SDC)
+  if {[split_modes]} {
+    set_mode func
+  }
+  read_sdc [flow_constraints]
   source [file join $::env(PLATFORM_DIR) setRC.tcl]
 
   # Give M8 and M9 the extraction rules' resistance, which the platform leaves at 0.
@@ -48,6 +51,76 @@ proc load_constraints {} {
   set_layer_rc -layer M9 -resistance 8.9e-3
 
   set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# Tell whether the flow times the functional mode as sign-off does, with scan_en held
+# low once the tree is built, and repairs shift hold in a pass of its own
+proc split_modes {} {
+  expr {[info exists ::env(IDU_FLOW_MODES)] && $::env(IDU_FLOW_MODES) eq "split"}
+}
+
+# Return the constraints of the flow. Placement leaves scan_en free in every case, so
+# that repair builds its buffer tree.
+proc flow_constraints {} {
+  if {[split_modes] && [info exists ::clock_tree_built] && $::clock_tree_built} {
+    return $::env(FUNC_SDC)
+  }
+  return $::env(FLOW_SDC)
+}
+
+# Keep the scan enable's buffer tree as placement built it. With scan_en held low,
+# repair takes its nets for constants and merged them past the fanout limit.
+proc keep_scan_enable_tree {} {
+  set nets [list [[[ord::get_db_block] findBTerm scan_en] getNet]]
+  set buffers 0
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      $net setDoNotTouch 1
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+          $inst setDoNotTouch 1
+          incr buffers
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal]} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  puts "$::env(STAGE): scan_en tree of $buffers buffers kept"
+}
+
+# Repair hold in the shift mode at the fast corner, where the flow splits the modes
+proc repair_shift_hold {margin parasitics args} {
+  if {![split_modes]} {
+    return
+  }
+  if {![info exists ::shift_scene]} {
+    set_mode shift
+    read_sdc $::env(SHIFT_SDC)
+    define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
+    set_propagated_clock [all_clocks]
+
+    # Read the constraints again on the propagated tree, because the register that
+    # port budgets count from is picked as the SDC is read. Picked on the ideal clock,
+    # it put 506 delay cells on the input paths in shift alone.
+    read_sdc $::env(SHIFT_SDC)
+    set_propagated_clock [all_clocks]
+    set_mode func
+    set ::shift_scene shift_fast
+
+    # Give the new scene the stage's wires, which it does not share until they are
+    # estimated or read again. Without them the shift clock arrived 45 ps early, and
+    # the pass put about a thousand delay cells on links that met hold.
+    {*}$parasitics
+  }
+  repair_timing -hold -hold_margin $margin {*}$args
+  puts [format "%s: hold WNS %.1f ps after the shift hold pass" $::env(STAGE) [sta::worst_slack -min]]
 }
 
 # Return the load-return band, centred at mid-height unless that would reach the

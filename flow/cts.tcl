@@ -148,6 +148,14 @@ while {$padding < $clock_pad_limit} {
   incr padding
 }
 
+# Stitch the chains again by clock leaf where the revision asks for it
+if {$::env(IDU_SCAN_ORDER) eq "clock"} {
+  source [file join $flow_dir scan_order.tcl]
+  stitch_by_clock
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # Keep the branch as built through the repairs
 foreach inst $branch_cells {
   set_dont_touch [get_cells [$inst getName]]
@@ -158,7 +166,7 @@ foreach net $branch_nets {
 
 # Time the ports from the mean arrival at the registers from here on
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+read_sdc [flow_constraints]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_corners tree
@@ -188,8 +196,12 @@ foreach bterm [$block getBTerms] {
 puts "cts: buffers put behind [llength $buffered] inputs that meet logic: $buffered"
 
 # Repair timing at both corners
+if {[split_modes]} {
+  keep_scan_enable_tree
+}
 repair_design
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+repair_shift_hold $hold_margin {estimate_parasitics -placement}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -54,7 +54,7 @@ foreach {layers adjustment} $route_layer_adjustment {
   set_global_routing_layer_adjustment $layers $adjustment
 }
 estimate_parasitics -global_routing
-read_sdc $::env(FLOW_SDC)
+read_sdc [flow_constraints]
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 puts [format "route: global-route overflow %.0f as read" [route_overflow]]
@@ -63,6 +63,7 @@ report_corners global_route
 # Repair timing at both corners on the global routes
 repair_design
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+repair_shift_hold $hold_margin {estimate_parasitics -global_routing}
 detailed_placement
 check_placement -verbose
 
@@ -74,6 +75,22 @@ if {[catch {global_route -congestion_iterations $route_congestion_iterations \
 }
 estimate_parasitics -global_routing
 set overflow [route_overflow]
+
+# Route globally once more with a smaller reserve where a few edges stay over it,
+# because each of those edges still has free tracks
+if {$overflow > 0 && $overflow <= $route_retry_overflow} {
+  puts [format "route: global-route overflow %.0f after repair, routing again with a smaller reserve" $overflow]
+  foreach {layers adjustment} $route_retry_adjustment {
+    set_global_routing_layer_adjustment $layers $adjustment
+  }
+  if {[catch {global_route -congestion_iterations $route_congestion_iterations \
+      -congestion_report_file [file join $report_dir congestion.rpt] \
+      -guide_file [file join $report_dir route.guide]} message]} {
+    puts "route: global route failed: $message"
+  }
+  estimate_parasitics -global_routing
+  set overflow [route_overflow]
+}
 lassign [report_corners repaired] setup_wns setup_tns hold_wns hold_tns
 puts [format "route: global-route overflow %.0f after repair" $overflow]
 report_design_area
@@ -100,7 +117,8 @@ report_corners routed
 
 # Repair hold on the extracted routes, and route the cells that it adds
 global_route -start_incremental
-repair_timing -setup_margin $setup_margin -hold_margin $routed_hold_margin
+repair_timing -setup_margin $setup_margin -hold_margin $routed_hold_margin {*}$routed_hold_options
+repair_shift_hold $routed_hold_margin [list read_spef $spef] {*}$routed_hold_options
 detailed_placement
 global_route -end_incremental
 detailed_route -or_seed $route_seed -droute_end_iter $route_iterations \

@@ -11,6 +11,9 @@ set clock_wire_layer M5
 # Repeat the trunks every 80 um, which brought the register skew from 26 to 19 ps
 set clock_buffer_distance 80
 
+# Width of the columns in which the chains of the fast part run their clock groups
+set scan_order_column 20.0
+
 # Registers on port paths must stay this close to the mean arrival at every corner,
 # and clock pins this sharp at the typical corner
 set port_skew_limit 30
@@ -52,12 +55,27 @@ set route_congestion_iterations 100
 # placement planned with the 25% of settings.tcl. At 25% the repaired tree left about
 # a hundred gcell edges over, every one with free tracks.
 set route_layer_adjustment {M2-M7 0.10}
+set route_retry_overflow 20
+set route_retry_adjustment {M2-M7 0.05}
 set route_max_setup_miss -20
 set route_max_hold_miss -5
 
 # Keep 4 ps of hold on the extracted routes, because sign-off's extraction read up
 # to 2.2 ps less hold than the router's on the scan paths
 set routed_hold_margin 4
+
+# Pad only the ends that miss the routed hold margin in the fast part. Otherwise the
+# repair keeps more in hand at ends that meet it, which put about a thousand delay
+# cells on the issue ports' outputs alone.
+set routed_hold_options [expr {$::env(IDU_HOLD_PADDING) eq "missed" ? "-hold_missed_only" : ""}]
+
+# Power recovery of the fast part on the routed layout. Cells go one drive down and
+# SLVT cells back to LVT in steps of falling slack while every path keeps 5 ps of setup
+# and the routed hold margin, because sign-off read setup up to 7 ps better than the
+# router on the fast layouts.
+set recover_margin 5
+set recover_size_steps {120 80 60 45 35 28 22}
+set recover_vt_steps {120 80 60 45 35 28 22 17 13 10 8}
 
 # Fill after routing with decaps first and plain fillers in the gaps that remain,
 # in both flavours, and check the routes again with the fill in
