@@ -83,16 +83,26 @@ proc swap_masters {pairs} {
   }
 }
 
-# Return the swapped cells on the paths that end under a slack, and forget them
+# Return the swapped cells on the paths that end under a slack, or loading a net of
+# such a path, and forget them. A smaller load speeds up its driver, so a swap can
+# shorten a hold path that it is not on.
 proc swapped_on_paths {kind slack} {
   upvar swapped swapped
   set back {}
   foreach path [find_timing_paths -path_delay $kind -slack_max $slack -group_path_count 10000 -endpoint_path_count 1] {
     foreach point [get_property $path points] {
-      set name [get_full_name [get_cells -of_objects [get_property $point pin]]]
-      if {[dict exists $swapped $name]} {
-        lappend back [list $name [dict get $swapped $name]]
-        dict unset swapped $name
+      set pin [get_property $point pin]
+      set cells [get_cells -quiet -of_objects $pin]
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net ne ""} {
+        set cells [concat $cells [get_cells -quiet -of_objects [get_pins -quiet -of_objects $net]]]
+      }
+      foreach cell $cells {
+        set name [string map {\\ {}} [get_full_name $cell]]
+        if {[dict exists $swapped $name]} {
+          lappend back [list $name [dict get $swapped $name]]
+          dict unset swapped $name
+        }
       }
     }
   }
@@ -154,13 +164,13 @@ proc lvt_twin {inst master} {
   return ""
 }
 
-# Return the next smaller drive of a logic cell or buffer, where the kit has one that
-# the flow may use. Flops, clock gates, delay cells and the clock tree keep theirs.
+# Return the next smaller drive of a logic cell, buffer or scan flop, where the kit has
+# one that the flow may use. Clock gates, delay cells and the clock tree keep theirs.
 proc smaller_drive {inst master} {
   if {![regexp {^([A-Z][A-Za-z0-9]*?)x([0-9]+)(f?)_ASAP7_75t_(L|SL)$} $master -> family drive fast vt]} {
     return ""
   }
-  if {[regexp {^(SDF|DFF|ICG|HB|TAP|FILL|DECAP|TIE)} $family]
+  if {[regexp {^(DFF|ICG|HB|TAP|FILL|DECAP|TIE)} $family]
       || [regexp {^(clkbuf|clkload|macro_clock|clock_pad|port_buffer|scan_out_buffer)} [$inst getName]]} {
     return ""
   }
@@ -185,7 +195,7 @@ foreach lib [[ord::get_db] getLibs] {
     set name [$master getName]
     if {![regexp {^([A-Z][A-Za-z0-9]*?)x([0-9]+)(f?)_ASAP7_75t_(L|SL)$} $name -> family drive fast vt]} continue
     set barred 0
-    foreach pattern $::env(DONT_USE_CELLS) {
+    foreach pattern [expr {$name in $::free_scan_flops ? {} : $::env(DONT_USE_CELLS)}] {
       if {[string match $pattern $name]} {
         set barred 1
       }

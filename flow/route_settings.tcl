@@ -70,10 +70,10 @@ set routed_hold_margin 4
 set routed_hold_options [expr {$::env(IDU_HOLD_PADDING) eq "missed" ? "-hold_missed_only" : ""}]
 
 # Power recovery of the fast part on the routed layout. Cells go one drive down and
-# SLVT cells back to LVT in steps of falling slack while every path keeps 5 ps of setup
-# and the routed hold margin, because sign-off read setup up to 7 ps better than the
-# router on the fast layouts.
-set recover_margin 5
+# SLVT cells back to LVT in steps of falling slack while every path keeps 8 ps of setup
+# and the routed hold margin. At 5 ps sign-off read the recovered layout's setup 2.6 ps
+# worse than the router did.
+set recover_margin 8
 set recover_size_steps {120 80 60 45 35 28 22}
 set recover_vt_steps {120 80 60 45 35 28 22 17 13 10 8}
 

@@ -76,7 +76,9 @@ fast_rtl_equiv_fails() {
 }
 step fast-rtl-equiv-fails fast_rtl_equiv_fails
 
-# The fast RTL check failing on a clock gate that misses a change of its registers
+# The fast RTL check proving the gated registers of the gate patch that was tried, and
+# failing on a clock gate that misses a change of its registers
+step fast-rtl-gates make fast-rtl-equiv FAST_PATCH=tests/formal/fast_gates.patch FAST_EQUIV_OUT=build/ci/fast-rtl-gates NUM_CORES="$CORES"
 fast_rtl_gate_fails() {
   local log=build/ci/fast-rtl-gate-fails.log
   make fast-rtl-equiv FAST_PATCH=tests/formal/fast_gate_bad.patch FAST_EQUIV_OUT=build/ci/fast-rtl-gate-bad NUM_CORES="$CORES" > "$log" 2>&1
