@@ -1,8 +1,9 @@
 Design review
 =============
 
-The plan was reviewed twice before its RTL was written, and its section on release 1.1
-once more before that work began, each time from the requirements and the plan alone. Every finding below was worked out by reading, with a
+The plan was reviewed twice before its RTL was written, and its sections on later
+releases once more before their work began, each time from the requirements and the plan
+alone. Every finding below was worked out by reading, with a
 concrete failing case; the fix went into the plan and the specification
 (``interface.rst``), and the last column names the test or run that covers it. Tests
 are the testbench runs of ``tb/idu_tb.sv`` (``+test=NAME``), replayed from the
@@ -324,3 +325,64 @@ The rows of this section carry the ids of the speed-grade review.
      - minor
      - CI time is measured with the fast steps.
      - CI run time recorded in ``runs/release-1.2.rst``
+
+Release 1.3 review
+------------------
+
+The plan's section on power and area recovery of the fast part was reviewed from the
+requirements, the rest of the plan, the released fast figures and the fast limits, by
+reading and from the kit's Liberty files. The rows carry the ids of that review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - An SLVT share of at most 12.8% already fails on the release (7,983 of 62,162 is
+       12.84%), and removing 4,524 LVT delay cells raises it to 13.85%, so the target
+       would force 606 cells back to LVT on paths with +17 ps of slack.
+     - serious
+     - The target is a count: at most 7,983 SLVT cells, none sequential, and 32% of
+       cells stays the limit.
+     - ``make slvt-share REVISION=fast`` on the taken layout, which fails above 7,983
+       cells (CI step ``power-audit-fails`` shows it failing on a netlist over its bound)
+   * - P2
+     - A goal of 174.0 mW needs 3.2 mW from clock, flops and logic, but the fast part
+       already spends eco1's energy a cycle, SLVT back to LVT saves at most 0.15 mW, half
+       of the delay cells about 0.4 mW, and the large register arrays are already gated.
+     - serious
+     - Goal set at 175.6 mW (5% off the 31.4 mW outside the macros), with each lever's
+       estimate recorded by the audit before the fixes.
+     - Power by class in ``runs/power-audit.rst``, ``power_mw`` from sign-off on each
+       judged build (``runs/power-recovery.rst``)
+   * - P3
+     - Gating an enabled register such as ``u_window.head`` puts its enable 84 ps of gate
+       setup and up to 130 ps of clock lead ahead of the edge, on a loop that was -39 ps
+       before SLVT, and its branch adds skew to each chain link that crosses it.
+     - serious
+     - Only groups whose enable has at least 200 ps of setup slack are gated; the loop,
+       ready and macro-enable cones are not; each gated group is one run of its chain;
+       the skew and delay cells that a gate adds are recorded before it is taken.
+     - Enable slack and delay-cell counts of each gated group in
+       ``runs/power-recovery.rst``
+   * - P4
+     - Judging builds with ``--only power,ir,slack`` gives no ``cell_area_um2`` (a figure
+       of the placement check) and judges no goal, and the full run's record check would
+       then fail, because 8,761 is 2.9% off the recorded 9,020.8.
+     - serious
+     - Builds are judged with ``--only placement,power,ir,slack,goals`` and the
+       delay-cell and SLVT scripts, and the taken build is recorded again in
+       ``runs/signoff.csv``.
+     - Verdicts of the judging runs in ``runs/power-recovery.rst``, the record check of
+       the release run
+   * - P5
+     - The area target of 8,760 um2 was called the final revision's figure, which is
+       8,761.15, and it can be met only if the delay cells are halved.
+     - minor
+     - Target 8,761 um2; the area and delay-cell targets stand or fall together.
+     - ``cell_area_um2`` goal and ``make delay-cells REVISION=fast`` at release 1.3

@@ -632,3 +632,138 @@ Targets
 If three different, well-founded attempts miss a target, it stays in
 ``signoff/pending`` with its best figure and cause, and the README says that the fast
 part is not signed off.
+
+Release 1.3: power and area recovery
+------------------------------------
+
+The fast part is the high bin, with 16 units on each chip, so its power and area are
+recovered before it is taped out. Function, outline, pins, pin order, period, modes, port
+budgets and every other target stay as in release 1.2, and the base, final and eco1
+layouts stay exactly as released (eco1's start hash proves the final revision's). Every
+change below applies to ``REVISION=fast`` alone.
+
+Targets
+~~~~~~~
+
+.. list-table:: Release 1.3 targets of the fast part
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Target
+     - Measured by
+   * - Power at TT, four-thread workload, 1.15 GHz
+     - 177.2 mW
+     - At most 175.6 mW
+     - Sign-off goal ``power_mw``
+   * - Standard-cell area, routed
+     - 9,020.8 um2
+     - At most 8,761 um2
+     - Sign-off goal ``cell_area_um2``
+   * - Hold delay cells
+     - 8,980 (9,040 ``HB`` cells with the 60 spares)
+     - At most 4,500, the cause of the rest named
+     - ``make delay-cells REVISION=fast``
+   * - SLVT cells
+     - 7,983, none sequential
+     - At most 7,983, none sequential, and at most 32% of cells
+     - ``make slvt-share REVISION=fast``
+   * - Setup at SS, hold at FF, both modes
+     - +17.1 ps, +5.8 ps
+     - 0 or more, with the flow's 4 ps of hold on extracted routes
+     - Sign-off ``slack``
+   * - Static IR drop on each rail
+     - 1.48%
+     - At most 3%, 1.32 mW a macro
+     - Sign-off ``ir``
+
+The power target takes 5% off the 31.4 mW that the clock tree, the flops and the logic
+spend, with the macros' estimate unchanged. Outside the macros the fast part spends
+27.3 pJ a cycle against eco1's 27.5 pJ, so its rise over eco1 is the faster clock alone.
+The area target is the final revision's area at 952 ps. LVT and SLVT cells have the same
+footprint and a new gate adds about 0.28 um2, so the area target can be met only by
+removing delay cells, and the area and delay-cell targets stand or fall together.
+
+How each figure is measured
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Power and cell area come from the sign-off command. A build is judged with
+``signoff run signoff/idu-fast.toml --only placement,power,ir,slack,goals`` in its own
+output folder, because ``cell_area_um2`` is a figure of the placement check and the
+bounds are judged by the goals check. The workload's bench figure is not measured by that
+run, so its goal reads "no figure" there. ``make delay-cells`` counts every ``HB`` cell
+that is not a spare and names the endpoint that it pads, and ``make slvt-share`` counts
+SLVT cells against the count and the share. Between stages, ``make power-report`` gives the
+flow's own power at TT on the workload's activity (the testbench's workload run on the
+synthesized netlist), which read within 0.1% of sign-off after the tree and 3.7% above it
+on the routed layout of release 1.2. ``make power-audit`` gives power by class, unit and
+threshold voltage from the sign-off power check, each delay cell's endpoint, each flop's
+gate and the clock arrival of each gate group (``runs/power-audit.rst``).
+
+Fixes at their causes
+~~~~~~~~~~~~~~~~~~~~~
+
+The audit of release 1.2 found 6,883 delay cells on scan-in links, 6,477 of them on links
+between flops under different clock gates, where the 5% derates on two long branches make
+up the hold that the short ``QN`` to ``SI`` wire lacks. Links inside one leaf net needed
+8 cells for 2,879 links. The fast flow therefore stitches the chains again once the tree
+is built (``flow/scan_order.tcl``): the flops of one leaf follow each other, the leaves of
+one gate form one run, and the runs follow a serpentine of 20 um columns. The chains keep
+their count, their lengths and their ports.
+
+The other causes, each confirmed or dropped by the audit:
+
+* The flow timed ``scan_en`` as free data at 869 ps, which built and repaired a scan-enable
+  tree of 1,745 cells, 173 of them delay cells on ``SE`` pins that no mode of sign-off
+  times. From the tree on, the fast flow times ``func`` with ``scan_en`` held low, as
+  sign-off does, keeps the tree that placement built, and repairs hold in ``shift`` in a
+  pass of its own on a scene with the shift constraints at FF. Sign-off times the scan-in
+  links in both modes, because the scan flop has an unconditional hold arc on ``SI``, so
+  this lever moves the scan-enable tree, not the links.
+* Hold repair on extracted routes padded every end short of its 4 ps margin and kept more
+  in hand at ends that met it, which put 1,076 delay cells on the issue ports' outputs
+  alone. The fast flow pads only the ends that miss the margin.
+* Repair swaps cells to SLVT and up-sizes them on paths that gain slack later. A recovery
+  stage on the routed database (``flow/recover.tcl``) takes each cell with slack one drive
+  down, then returns SLVT cells to LVT, in steps of falling slack, and takes back the
+  swaps on every path that ends under 8 ps of setup or the routed hold margin, those
+  that load such a path, and those that drive a pin over its slew or load limit. Slews
+  that an earlier step broke are repaired at the end. LVT and SLVT cells differ only in
+  their threshold layers, and a smaller drive fits in the old one's sites, so the stage
+  routes only the nets whose pins moved.
+* A global route that leaves a few edges over the routing reserve after repair is routed
+  again with half the reserve, because each of those edges still has free tracks.
+* Enabled registers without a gate are clocked in every cycle. A group may be gated in
+  ``eco/fast.patch`` through ``idu_clock_gate`` with its test enable on ``scan_en``.
+
+Gating rule
+~~~~~~~~~~~
+
+A register group is gated only where its next state is already the choice between data
+and the held value, so that every register keeps its next-state function. The gate's
+enable must arrive a gate setup (84 ps) and the gate's clock lead (up to 130 ps) ahead of
+the edge, where a flop's D needs about 25 ps, so only groups whose enable has at least
+200 ps of setup slack at SS are gated. The dispersal loop (``u_window.head``,
+``loop_head``, ``count``), the issue-ready cones and the macro enable cones are never
+gated, and neither are the macro clocks, whose typical Liberty charges the same clock
+energy whether a macro is enabled or not. Each gated group is stitched as one run of its
+chain (the clock-ordered stitch does this for every gate), and the skew and delay cells
+that a gate adds are recorded before it is taken.
+
+``make fast-rtl-equiv`` still proves the fast RTL equal to the eco1 RTL register for
+register. Before the paired proof it rewrites, on both netlists, every flop behind a
+latch-based clock gate as a flop on the root clock whose next state is
+``(ENA | SE) ? D : Q``, which is the gate's exact effect, and it holds ``scan_en`` low. It
+fails on ``tests/formal/fast_gate_bad.patch``, whose valid-bit gates miss the clear term,
+at ``u_bundle_buffer.slot_valid``. A gate that the proof cannot relate is not taken.
+
+At this release ``eco/fast.patch`` is empty again. Gates on the 256 slot valid bits, the
+configuration response data and the thread epochs were proved and judged: the valid bits'
+flops took 0.3 mW less, but their enables load the thread-flush terms of the dispersal
+cones, and the repair after the tree spent 0.8 mW more there and on repair buffers
+(``runs/power-recovery.rst``). CI still proves that gate patch
+(``tests/formal/fast_gates.patch``) against the eco1 RTL, so that the unfolding of gates
+stays checked on a case that passes.
+
+If three different, well-founded attempts miss a goal, it stays in ``signoff/pending``
+with its best figure and cause, and the README says which figure is short.

@@ -62,6 +62,46 @@ proc route_changes {title} {
   return [time_routes $title]
 }
 
+# Return the pins over their slew or load limit
+proc electrical_violators {} {
+  set file [file join $::report_dir electrical.rpt]
+  report_check_types -max_slew -max_capacitance -violators > $file
+  set pins {}
+  set in [open $file]
+  while {[gets $in line] >= 0} {
+    if {[string match "*(VIOLATED)*" $line]} {
+      lappend pins [lindex $line 0]
+    }
+  }
+  close $in
+  return $pins
+}
+
+proc electrical_misses {} {
+  return [llength [electrical_violators]]
+}
+
+# Return the swapped cells that drive a net with a pin over its slew or load limit,
+# and forget them
+proc swapped_on_violators {} {
+  upvar swapped swapped
+  set back {}
+  foreach name [electrical_violators] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction==output"] {
+      set cell [string map {\\ {}} [get_full_name [get_cells -of_objects $driver]]]
+      if {[dict exists $swapped $cell]} {
+        lappend back [list $cell [dict get $swapped $cell]]
+        dict unset swapped $cell
+      }
+    }
+  }
+  return $back
+}
+
 # Return the worst setup slack at a cell's outputs
 proc output_slack {inst} {
   set slack inf
@@ -135,6 +175,9 @@ proc recover_cells {title margin hold_margin steps chooser} {
       dict set swapped [lindex $entry 0] [lindex $entry 1]
     }
     set taken_back 0
+    set back [swapped_on_violators]
+    swap_masters $back
+    incr taken_back [llength $back]
     while {[sta::worst_slack -max] < $margin || [sta::worst_slack -min] < $hold_margin} {
       set back [concat [swapped_on_paths max $margin] [swapped_on_paths min $hold_margin]]
       if {[llength $back] == 0} {
@@ -220,6 +263,13 @@ set smaller [recover_cells down-sized $recover_margin $routed_hold_margin $recov
 puts "recover: $smaller cells down-sized"
 set to_lvt [recover_cells "to LVT" $recover_margin $routed_hold_margin $recover_vt_steps lvt_twin]
 puts "recover: $to_lvt SLVT cells returned to LVT"
+
+# Mend the slews and loads that the take-back left, such as one of an earlier step
+set electrical [electrical_misses]
+if {$electrical > 0} {
+  puts "recover: $electrical slew and load limits missed after the swaps, repaired"
+  repair_design
+}
 route_changes recovered
 
 # Repair hold on the extracted routes again, with the route stage's margin
@@ -240,6 +290,8 @@ puts "recover: $violations router DRC violations, $antennas antenna violations"
 
 # Report timing, the clock and the census on the extracted routes
 lassign [time_routes recover] setup_wns setup_tns hold_wns hold_tns
+set electrical [electrical_misses]
+puts "recover: $electrical slew and load limits missed on the extracted routes"
 set misses [report_clock_tree [file join $report_dir clock.rpt]]
 set after [cell_census]
 puts [format "recover: %d cells, %.1f um2, %d SLVT, %d hold delay cells after" {*}$after]
@@ -265,6 +317,6 @@ close $out
 foreach miss $misses {
   puts "recover: clock limit missed, $miss"
 }
-if {$violations > 0 || [llength $misses] > 0} {
-  error "recover: $violations router DRC violations and [llength $misses] clock limits missed"
+if {$violations > 0 || [llength $misses] > 0 || $electrical > 0} {
+  error "recover: $violations router DRC violations, [llength $misses] clock limits and $electrical slew and load limits missed"
 }
