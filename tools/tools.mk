@@ -34,3 +34,6 @@ RTL_EQUIVALENCE = tools/rtl_equiv.sh
 # Workload activity of a netlist for the power report: simulator build, workload run, SAIF
 ACTIVITY_VERSION := $(shell verilator --version 2>/dev/null)
 WORKLOAD_ACTIVITY = tools/workload_activity.sh
+
+# Router options that OpenROAD lacks, for the layout scripts
+export LAYOUT_HOOKS := $(CURDIR)/tools/layout_hooks.tcl
