@@ -39,6 +39,10 @@ export IDU_FLOW_MODES := $(if $(filter fast,$(REVISION)),split,free)
 # more in hand, or pads only the ends that miss (fast part)
 export IDU_HOLD_PADDING := $(if $(filter fast,$(REVISION)),missed,kept)
 
+# The repair after the tree may place the cells again where that shortens the wires,
+# or not (fast part), which keeps the spares and port registers where placement put them
+export IDU_PLACE_AGAIN := $(if $(filter fast,$(REVISION)),no,yes)
+
 # ASAP7 views, LVT first so that flops and clock gates are LVT. The SLVT set has
 # no sequential library, so SLVT is used for logic and buffers alone. The macro's
 # only Liberty is typical and goes last in every corner.
@@ -81,7 +85,7 @@ SDC_FILES := $(sort $(wildcard constraints/*.sdc)) /opt/signoff/sdc.tcl
 LEF_FILES := $(TECH_LEF) $(SC_LEF) $(MACRO_LEF) $(PLATFORM_DIR)/setRC.tcl
 SYNTH_KIT := $(SLOW_LIB_FILES) $(LEF_FILES)
 LAYOUT_KIT := $(sort $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(TYPICAL_LIB_FILES)) $(LEF_FILES)
-SETTINGS := $(PLATFORM_DIR) $(DONT_USE_CELLS) $(IDU_PERIOD_PS) $(IDU_SCAN_ORDER) $(IDU_FLOW_MODES) $(IDU_HOLD_PADDING)
+SETTINGS := $(PLATFORM_DIR) $(DONT_USE_CELLS) $(IDU_PERIOD_PS) $(IDU_SCAN_ORDER) $(IDU_FLOW_MODES) $(IDU_HOLD_PADDING) $(IDU_PLACE_AGAIN)
 
 # Run a stage when the hash of its inputs, command and settings differs from its
 # stamp: $(1) stage, $(2) input files, $(3) command, $(4) files it must write,
@@ -155,7 +159,8 @@ INPUT_floorplan := $(BUILD)/synth/idu.v
 STAGE_SCRIPTS := $(addprefix flow/,$(addsuffix .tcl,$(STAGES)))
 # Files that the stage scripts source or run, hashed with every stage
 FLOW_SHARED = $(addprefix flow/,common.tcl settings.tcl route_settings.tcl clock_report.tcl picture.tcl \
-  port_registers.tcl spares.tcl scan_order.tcl timing_model.tcl gds_merge.py unit_map.py congestion_map.py)
+  port_registers.tcl spares.tcl scan_order.tcl timing_model.tcl gds_merge.py unit_map.py congestion_map.py) \
+  $(LAYOUT_HOOKS)
 
 define layout_stage
 .PHONY: $(1)

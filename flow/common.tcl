@@ -95,6 +95,18 @@ proc keep_scan_enable_tree {} {
   puts "$::env(STAGE): scan_en tree of $buffers buffers kept"
 }
 
+# Return the router's own options for the repair after the tree, from its hook
+proc repair_after_tree_options {} {
+  if {$::env(IDU_PLACE_AGAIN) eq "yes"} {
+    return {}
+  }
+  if {![info exists ::env(LAYOUT_HOOKS)] || ![file exists $::env(LAYOUT_HOOKS)]} {
+    error "$::env(STAGE): IDU_PLACE_AGAIN is $::env(IDU_PLACE_AGAIN), but no LAYOUT_HOOKS file gives the router's options"
+  }
+  source $::env(LAYOUT_HOOKS)
+  return [repair_options_after_tree $::env(IDU_PLACE_AGAIN)]
+}
+
 # Repair hold in the shift mode at the fast corner, where the flow splits the modes
 proc repair_shift_hold {margin parasitics args} {
   if {![split_modes]} {

@@ -200,7 +200,7 @@ if {[split_modes]} {
   keep_scan_enable_tree
 }
 repair_design
-repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+repair_timing -setup_margin $setup_margin -hold_margin $hold_margin {*}[repair_after_tree_options]
 repair_shift_hold $hold_margin {estimate_parasitics -placement}
 detailed_placement
 check_placement -verbose

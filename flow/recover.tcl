@@ -153,7 +153,8 @@ proc swapped_on_paths {kind slack} {
 # slack first. A step swaps every cell whose outputs keep more than the step's slack,
 # then takes back the swaps on the paths that end under the setup margin or the hold
 # margin until none does. Where no swapped cell lies on such a path, as when a smaller
-# cell speeds up its driver, the whole step is taken back.
+# cell speeds up its driver, the whole step is taken back, unless the path misses by
+# less than the tolerance.
 proc recover_cells {title margin hold_margin steps chooser} {
   set block [ord::get_db_block]
   set kept 0
@@ -180,6 +181,10 @@ proc recover_cells {title margin hold_margin steps chooser} {
     incr taken_back [llength $back]
     while {[sta::worst_slack -max] < $margin || [sta::worst_slack -min] < $hold_margin} {
       set back [concat [swapped_on_paths max $margin] [swapped_on_paths min $hold_margin]]
+      if {[llength $back] == 0 && [sta::worst_slack -max] >= $margin - $::recover_tolerance
+          && [sta::worst_slack -min] >= $hold_margin - $::recover_tolerance} {
+        break
+      }
       if {[llength $back] == 0} {
         dict for {name master} $swapped {
           lappend back [list $name $master]
@@ -207,13 +212,15 @@ proc lvt_twin {inst master} {
   return ""
 }
 
-# Return the next smaller drive of a logic cell, buffer or scan flop, where the kit has
-# one that the flow may use. Clock gates, delay cells and the clock tree keep theirs.
+# Return the next smaller drive of a logic cell or buffer, where the kit has one that
+# the flow may use. Flops keep theirs, because their clock pins load the tree's leaves
+# and a smaller flop moves the clock of its neighbours. Clock gates, delay cells and
+# the clock tree keep theirs too.
 proc smaller_drive {inst master} {
   if {![regexp {^([A-Z][A-Za-z0-9]*?)x([0-9]+)(f?)_ASAP7_75t_(L|SL)$} $master -> family drive fast vt]} {
     return ""
   }
-  if {[regexp {^(DFF|ICG|HB|TAP|FILL|DECAP|TIE)} $family]
+  if {[regexp {^(SDF|DFF|ICG|HB|TAP|FILL|DECAP|TIE)} $family]
       || [regexp {^(clkbuf|clkload|macro_clock|clock_pad|port_buffer|scan_out_buffer)} [$inst getName]]} {
     return ""
   }
@@ -238,7 +245,7 @@ foreach lib [[ord::get_db] getLibs] {
     set name [$master getName]
     if {![regexp {^([A-Z][A-Za-z0-9]*?)x([0-9]+)(f?)_ASAP7_75t_(L|SL)$} $name -> family drive fast vt]} continue
     set barred 0
-    foreach pattern [expr {$name in $::free_scan_flops ? {} : $::env(DONT_USE_CELLS)}] {
+    foreach pattern $::env(DONT_USE_CELLS) {
       if {[string match $pattern $name]} {
         set barred 1
       }

@@ -74,6 +74,7 @@ set routed_hold_options [expr {$::env(IDU_HOLD_PADDING) eq "missed" ? "-hold_mis
 # and the routed hold margin. At 5 ps sign-off read the recovered layout's setup 2.6 ps
 # worse than the router did.
 set recover_margin 8
+set recover_tolerance 0.5
 set recover_size_steps {120 80 60 45 35 28 22}
 set recover_vt_steps {120 80 60 45 35 28 22 17 13 10 8}
 
