@@ -733,6 +733,9 @@ The other causes, each confirmed or dropped by the audit:
   routes only the nets whose pins moved.
 * A global route that leaves a few edges over the routing reserve after repair is routed
   again with half the reserve, because each of those edges still has free tracks.
+* The repair after the tree keeps every cell where placement put it and places only the
+  new ones, as it did in release 1.2. Placed again, the spares and port registers moved
+  past their bounds.
 * Enabled registers without a gate are clocked in every cycle. A group may be gated in
   ``eco/fast.patch`` through ``idu_clock_gate`` with its test enable on ``scan_en``.
 

@@ -371,7 +371,79 @@ decided something stands beside this table.
      - 10,403
      - ``release-1.2.rst``
 
-The area column is taken at placement. Slack is at 869 ps for the fast revision. The clock tree, hold buffers and repair raise
+   * - working tree between 97e2dae and 72e150a, build 1
+     - fast
+     - sign-off placement, power, IR, slack, goals (power goal missed)
+     - +18.4
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 8,676.0 routed cells
+     - ``power-recovery.rst``
+   * - working tree between 97e2dae and 72e150a, build 2
+     - fast
+     - sign-off placement, power, IR, slack, goals (power goal missed)
+     - +4.0
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 8,662.7 routed cells
+     - ``power-recovery.rst``
+   * - working tree between 97e2dae and 72e150a, build 3
+     - fast
+     - sign-off placement, power, IR, slack, goals (power goal missed)
+     - +9.0
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 8,704.9 routed cells
+     - ``power-recovery.rst``
+   * - working tree between 97e2dae and 72e150a, build 4
+     - fast
+     - sign-off placement, power, IR, slack, goals (power goal missed)
+     - +4.5
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 8,553.6 routed cells
+     - ``power-recovery.rst``
+   * - working tree between 97e2dae and 72e150a, build 5
+     - fast
+     - sign-off placement, power, IR, slack, goals (power goal missed)
+     - +0.2
+     - 0
+     - +4.1
+     - 0
+     - 0
+     - 8,558.4 routed cells
+     - ``power-recovery.rst``
+   * - working tree between 97e2dae and 72e150a, build 6
+     - fast
+     - sign-off placement, power, IR, slack, goals (power goal missed)
+     - +9.0
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 8,549.6 routed cells
+     - ``power-recovery.rst``
+   * - 515c84f, build 7
+     - fast
+     - full sign-off, SIGNOFF OPEN (power goal pending)
+     - +6.4
+     - 0
+     - +3.3
+     - 0
+     - 0
+     - 8,534.4 routed cells
+     - ``power-recovery.rst``
+
+The area column is taken at placement, except in the rows of release 1.3, which give the
+routed standard-cell area of the sign-off command. Slack is at 869 ps for the fast revision. The clock tree, hold buffers and repair raise
 the routed base to 10,863 um2 (57% of the core) at commit 7357e7f. Slack in the
 sign-off rows is the sign-off command's, and the flow's routed figures for commit
 38af26c are +51.3 ps (base) and +14.3 ps (final). Eco1 has no placement of its own, and the

@@ -1,11 +1,11 @@
 Power and area recovery of the fast part
 ========================================
 
-Release 1.3 takes the fast part's standard-cell area from 9,020.8 to about 8,550 um2 and
-its hold delay cells from 8,980 to about 2,000, with SLVT cells well under the release's
-7,983. Power at TT on the workload falls only from 177.19 to 176.6 mW, 1.0 mW short of
-the 175.6 mW goal, which stays open. This record gives each judged build, what it
-changed and why the power goal was not reached.
+Release 1.3 takes the fast part's standard-cell area from 9,020.8 to 8,534.4 um2 and its
+hold delay cells from 8,980 to 1,587, with 3,155 SLVT cells against the release's 7,983.
+Power at TT on the workload falls only from 177.19 to 176.76 mW, 1.16 mW short of the
+175.6 mW goal, which stays open. This record gives each judged build, what it changed
+and why the power goal was not reached.
 
 Every build below is the fast revision at 869 ps from the same eco1 RTL, judged with
 ``signoff run signoff/idu-fast.toml --only placement,power,ir,slack,goals`` in a folder
@@ -87,9 +87,33 @@ Builds
      - 1,968
      - 2,627
      - +9.0, +4.5
+   * - 7, taken
+     - 6 with every cell kept where placement put it through the repair after the tree,
+       flops left at their drive
+     - 176.76
+     - 30.94
+     - 8,534.4
+     - 1,587
+     - 3,155
+     - +6.4, +3.3
 
-Build 6, with the recovery's take-back of swaps that load a failing hold path, is the
-taken one. Its full sign-off is in ``runs/release-1.3.rst``.
+Build 7 is the taken one. Its full run of the sign-off command at commit 515c84f, with
+``make signoff REVISION=fast SIGNOFF_RECORD=1``, gave SIGNOFF OPEN (28 checks passed,
+the goals check open on ``power_mw`` alone, as ``signoff/pending`` lists it), and every
+own check passed. Its figures are in ``runs/signoff.csv``.
+
+Builds 1 to 6 failed the own floorplan check, which only the taken build's sign-off ran.
+The repair after the tree had placed their cells again (``The cells were placed again:
+wire -3.9%``), which moved 716 of the 720 spare cells by 10 um on average and up to
+46 um, so that a site lay 30.5 um from its nearest spare against the bound of 25 um, and
+an issue-port register stood 31.3 um from its pin against 20 um. Holding the spares and
+port registers alone cost 56 ps of setup on the frame registers' paths to the banks.
+Build 7 keeps every cell where it stands through that repair, as release 1.2 did, and
+places only the new ones: setup after the tree was +6.4 ps, spares within 23.9 um of
+every site and port registers within 15.4 um of their pins. Build 7 also leaves the
+flops at their drive in the recovery. A smaller flop loads its clock leaf less and
+moved its neighbours' clock, so that paths that held no swapped cell fell under the
+margin and every step was taken back.
 
 Scan chains by clock leaf
 -------------------------
@@ -125,7 +149,11 @@ down and SLVT cells back to LVT itself, in steps of falling slack, and takes bac
 swap on a path that ends under the margin. The flow's power report read the recovery of
 build 4 as 0.33 mW less (33.50 to 33.17 mW, the report being about 4% above sign-off on
 routed layouts). At a 5 ps margin, sign-off read build 5's setup at +0.2 ps, 2.6 ps under
-the router's figure, so the taken build keeps 8 ps.
+the router's figure, so the taken build keeps 8 ps. In build 7 the recovery took 2,773
+cells one drive down and returned 5,492 SLVT cells to LVT (8,559.8 to 8,534.4 um2,
+8,647 to 3,155 SLVT cells), and the flow's power report read 0.3 mW less. Swaps that
+drive a pin over its slew or load limit are taken back, and 10 limits that an earlier
+step broke were repaired at the end. Sign-off found every slew and load within limits.
 
 Clock gates
 -----------
@@ -184,20 +212,52 @@ the same clock power (4.96 against 4.85 mW in the flow's report), so it was not 
 Why the power goal is short
 ---------------------------
 
-Outside the macros the taken build spends 30.8 mW against 31.4 mW. The delay cells went
-from 0.78 to 0.49 mW and the repair buffers and clock tree gave 0.3 mW. The rest is the
-flops (11.6 mW), the logic (10.5 mW) and the clock tree (4.9 mW), which follow the
-workload. The register arrays that hold still are already gated, the crossbar and
+Outside the macros the taken build spends 30.94 mW against 31.38 mW.
+
+.. list-table:: Power at TT by class, release 1.2 and the taken build (sign-off)
+   :header-rows: 1
+
+   * - Class
+     - Release 1.2 (mW)
+     - Release 1.3 (mW)
+   * - Flops
+     - 11.535
+     - 11.602
+   * - Other logic
+     - 10.433
+     - 10.376
+   * - Clock buffers
+     - 5.046
+     - 5.047
+   * - Timing-repair buffers
+     - 3.428
+     - 3.325
+   * - Hold delay cells
+     - 0.775
+     - 0.435
+   * - Clock gates
+     - 0.158
+     - 0.156
+   * - Outside the macros
+     - 31.376
+     - 30.940
+
+The delay cells gave 0.34 mW and the repair buffers 0.10 mW. The rest is the flops, the
+logic and the clock tree, which follow the workload. The register arrays that hold still are already gated, the crossbar and
 dispersal gates are open in 92 to 100% of cycles at two bundles a cycle, and the 576
 load-return flops and 256 fill beats load data on every cycle by design. Down-sizing and
 LVT cells lower the area but hardly the power at TT, because a smaller or slower driver
 raises the internal power of the cells that it drives through slower edges. The audit's
-estimate for the four levers was 0.8 to 1.0 mW (``runs/power-audit.rst``), and 0.56 mW
+estimate for the four levers was 0.8 to 1.0 mW (``runs/power-audit.rst``), and 0.44 mW
 was reached. The goal stays in ``signoff/pending`` with the taken build's figure.
 
 What was not done
 -----------------
 
 Useful skew, a tree built for power and a second synthesis of the fast RTL for area were
-not tried. Each judged build was read by sign-off's placement, power, IR, slack and goals
-checks only; the full sign-off of the taken build is in ``runs/release-1.3.rst``.
+not tried. Builds 1 to 6 were read by sign-off's placement, power, IR, slack and goals
+checks only, and not by the own checks. Of the 1,587 delay cells left in the taken
+build, 969 pad paths from input ports (626 port registers, whose inputs carry no
+minimum delay), 449 pad paths between flops on different branches, 104 pad output
+ports, and 65 pad scan-in links that cross between clock branches
+(``make delay-cells REVISION=fast``).

@@ -36,18 +36,18 @@ idu-fast,bench_bundles_per_cycle_a_on_m_off,2
 idu-fast,bench_bundles_per_cycle_a_on_m_on,2
 idu-fast,bench_decode_lanes,6
 idu-fast,bundles_per_cycle_per_three_lanes,1
-idu-fast,cell_area_um2,9020.84
+idu-fast,cell_area_um2,8534.37
 idu-fast,core_area_um2,19105.6
 idu-fast,die_area_um2,19744.8
 idu-fast,excepted_endpoints,0
 idu-fast,exceptions,2
-idu-fast,hold_slack_ns,0.0058
+idu-fast,hold_slack_ns,0.003304
 idu-fast,period_ns,0.869
-idu-fast,power_mw,177.194
-idu-fast,setup_slack_ns,0.017052
+idu-fast,power_mw,176.758
+idu-fast,setup_slack_ns,0.006419
 idu-fast,synth_cells,45631
 idu-fast,timed_endpoints,49154
-idu-fast,wire_length_um,537101
+idu-fast,wire_length_um,560258
 idu-final,bench_bundles_per_cycle,2
 idu-final,bench_decode_lanes,6
 idu-final,bundles_per_cycle_per_three_lanes,1
