@@ -442,6 +442,47 @@ decided something stands beside this table.
      - 8,534.4 routed cells
      - ``power-recovery.rst``
 
+   * - 39eb0b0, clean clone
+     - base
+     - release sign-off, SIGNOFF PASS
+     - +53.7
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 8,699.1 routed cells
+     - ``release-1.3.rst``
+   * - 39eb0b0, clean clone
+     - final
+     - release sign-off, SIGNOFF PASS
+     - +26.8
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 8,761.2 routed cells
+     - ``release-1.3.rst``
+   * - 39eb0b0, clean clone
+     - eco1
+     - release sign-off, SIGNOFF PASS
+     - +28.4
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - the final's
+     - ``release-1.3.rst``
+   * - 39eb0b0, clean clone
+     - fast
+     - release sign-off, SIGNOFF FAIL on the pending power goal
+     - +6.4
+     - 0
+     - +3.3
+     - 0
+     - 0
+     - 8,534.4 routed cells
+     - ``release-1.3.rst``
+
 The area column is taken at placement, except in the rows of release 1.3, which give the
 routed standard-cell area of the sign-off command. Slack is at 869 ps for the fast revision. The clock tree, hold buffers and repair raise
 the routed base to 10,863 um2 (57% of the core) at commit 7357e7f. Slack in the
