@@ -331,6 +331,9 @@ signoff:
 	  $(MAKE) --no-print-directory signoff-revision REVISION=$$revision NUM_CORES=$(NUM_CORES) || eval $$revision=FAILED; \
 	done; \
 	$(MAKE) --no-print-directory same-outline || outline=FAILED; \
+	for revision in $(RELEASED_REVISIONS); do \
+	  $(MAKE) --no-print-directory released-layouts REVISION=$$revision || eval $$revision=FAILED; \
+	done; \
 	for revision in $(REVISIONS); do \
 	  $(MAKE) --no-print-directory handoff REVISION=$$revision NUM_CORES=$(NUM_CORES) 2>&1 \
 	    | tee build/signoff/handoff-$$revision.log || eval $$revision=FAILED; \
@@ -410,6 +413,33 @@ eligibility-slack:
 	  ELIGIBILITY_NETS=$(abspath $(ELIGIBILITY_OUT))/nets.txt NUM_CORES=$(NUM_CORES) \
 	  $(PNR) flow/eligibility_slack.tcl > $(ELIGIBILITY_OUT)/eligibility.log
 	@cat $(ELIGIBILITY_OUT)/eligibility_slack.rpt
+
+# Base-layer hashes of the layouts of release 1.3 in released/, and the check of the
+# rebuilt layouts against them, with the final layout also against eco1's start.
+# REVISION= checks one, and RELEASED_BUILD names another build folder.
+RELEASED_REVISIONS := base final fast
+RELEASED_BUILD ?= build
+RELEASED_CHECK := $(if $(filter file,$(origin REVISION)),$(RELEASED_REVISIONS),$(REVISION))
+released_def = $(RELEASED_BUILD)/$(if $(filter-out base,$(1)),revision-$(1)/)final/idu.def
+RELEASED_HASHES := $(foreach revision,$(RELEASED_CHECK),$(revision):released/$(revision).layers:$(call released_def,$(revision)) \
+  $(if $(filter final,$(revision)),final:eco/eco1.start:$(call released_def,final)))
+
+.PHONY: release-hashes released-layouts
+release-hashes:
+	@mkdir -p released
+	@$(foreach revision,$(RELEASED_REVISIONS),python3 scripts/base_layers.py $(call released_def,$(revision)) \
+	  --write released/$(revision).layers;)
+
+released-layouts:
+	@failed=0; \
+	for entry in $(RELEASED_HASHES); do \
+	  IFS=: read -r revision hashes layout <<< "$$entry"; \
+	  output=$$(python3 scripts/base_layers.py $$layout --expect $$hashes) && verdict=passed || { verdict=FAILED; failed=1; }; \
+	  summary=$$(head -n 1 <<< "$$output" | sed 's/^base layers: //'); \
+	  reason=$$(tail -n +2 <<< "$$output" | sed -n 's/^base layers: FAIL, //p'); \
+	  echo "released-layouts: $$revision $$verdict against $$hashes: $$summary$${reason:+; $$reason}"; \
+	done; \
+	exit $$failed
 
 # Every revision in one outline with the same pins as the base
 .PHONY: same-outline

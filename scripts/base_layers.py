@@ -36,6 +36,15 @@ def read_components(path):
     return sorted(components)
 
 
+# Read the hash and cell count from a hash file, past its comment lines
+def read_hash(path):
+    for line in open(path):
+        if line.strip() and not line.startswith("#"):
+            digest, count = line.split()[:2]
+            return digest, count
+    raise ValueError("no hash line")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Hash the base layers of a DEF: every component, fill included, "
                                                  "with its master, place and orientation.")
@@ -53,11 +62,12 @@ def main():
     print(f"base layers: {len(components)} cells in {arguments.def_file}, hash {digest}")
     if arguments.write:
         with open(arguments.write, "w") as out:
+            out.write(f"# Base-layer hash of {arguments.def_file}, written by scripts/base_layers.py\n")
             out.write(f"{digest} {len(components)}\n")
         print(f"base layers: hash written to {arguments.write}")
     if arguments.expect:
         try:
-            expected, count = open(arguments.expect).read().split()[:2]
+            expected, count = read_hash(arguments.expect)
         except (OSError, ValueError) as problem:
             print(f"base layers: FAIL, cannot read {arguments.expect}: {problem}")
             return 1

@@ -87,7 +87,7 @@ def main():
 
     # Base layers
     digest = hashlib.sha256("\n".join(changed_cells).encode()).hexdigest()
-    expected = open(arguments.expect).read().split()[0]
+    expected = base_layers.read_hash(arguments.expect)[0]
     moved = sorted(set(start_cells) ^ set(changed_cells))
     same = digest == expected and not moved
     print(f"eco targets: {'pass' if same else 'FAIL'}     base layers: {len(changed_cells)} cells, hash "
