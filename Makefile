@@ -9,11 +9,12 @@ export PROJECT_ROOT := $(CURDIR)
 
 # Revision: base, final from eco/final.patch on a copy of the RTL, eco1, a
 # metal-only change of the final revision's layout with eco/eco1.patch on its RTL, or
-# fast, the eco1 RTL with the timing changes of eco/fast.patch laid out at 869 ps.
-# Without a revision, make signoff signs off all four.
+# fast, the eco1 RTL with the timing changes of eco/fast.patch laid out at 869 ps, or
+# compact, the eco1 RTL laid out again in a smaller outline.
+# Without a revision, make signoff signs off all five.
 SIGNOFF_BOTH := $(if $(filter undefined,$(origin REVISION)),1)
 REVISION ?= base
-ifneq ($(filter final eco1 fast,$(REVISION)),)
+ifneq ($(filter final eco1 fast compact,$(REVISION)),)
 BUILD := build/revision-$(REVISION)
 RTL_DIR := $(BUILD)/rtl
 else
@@ -28,20 +29,24 @@ export SYNTH_THREADS
 export IDU_PERIOD_PS := $(if $(filter fast,$(REVISION)),869,952)
 
 # Scan chains stitched by location at placement, or again by clock leaf once the
-# tree is built (fast part)
-export IDU_SCAN_ORDER := $(if $(filter fast,$(REVISION)),clock,place)
+# tree is built (fast and compact parts)
+export IDU_SCAN_ORDER := $(if $(filter fast compact,$(REVISION)),clock,place)
 
 # Flow timing with scan_en free, or split into the functional mode with scan_en held
-# low and a shift hold pass of its own (fast part)
-export IDU_FLOW_MODES := $(if $(filter fast,$(REVISION)),split,free)
+# low and a shift hold pass of its own (fast and compact parts)
+export IDU_FLOW_MODES := $(if $(filter fast compact,$(REVISION)),split,free)
 
 # Hold repair on the extracted routes pads every end short of its margin and keeps
-# more in hand, or pads only the ends that miss (fast part)
-export IDU_HOLD_PADDING := $(if $(filter fast,$(REVISION)),missed,kept)
+# more in hand, or pads only the ends that miss (fast and compact parts)
+export IDU_HOLD_PADDING := $(if $(filter fast compact,$(REVISION)),missed,kept)
 
 # The repair after the tree may place the cells again where that shortens the wires,
-# or not (fast part), which keeps the spares and port registers where placement put them
-export IDU_PLACE_AGAIN := $(if $(filter fast,$(REVISION)),no,yes)
+# or not (fast and compact parts), which keeps the spares and port registers where
+# placement put them
+export IDU_PLACE_AGAIN := $(if $(filter fast compact,$(REVISION)),no,yes)
+
+# Layout settings of the compact part, read after flow/settings.tcl by its revision alone
+export IDU_LAYOUT_SETTINGS := $(if $(filter compact,$(REVISION)),$(CURDIR)/flow/compact.tcl)
 
 # ASAP7 views, LVT first so that flops and clock gates are LVT. The SLVT set has
 # no sequential library, so SLVT is used for logic and buffers alone. The macro's
@@ -86,6 +91,9 @@ LEF_FILES := $(TECH_LEF) $(SC_LEF) $(MACRO_LEF) $(PLATFORM_DIR)/setRC.tcl
 SYNTH_KIT := $(SLOW_LIB_FILES) $(LEF_FILES)
 LAYOUT_KIT := $(sort $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(TYPICAL_LIB_FILES)) $(LEF_FILES)
 SETTINGS := $(PLATFORM_DIR) $(DONT_USE_CELLS) $(IDU_PERIOD_PS) $(IDU_SCAN_ORDER) $(IDU_FLOW_MODES) $(IDU_HOLD_PADDING) $(IDU_PLACE_AGAIN)
+ifeq ($(REVISION),compact)
+SETTINGS += $(IDU_LAYOUT_SETTINGS)
+endif
 
 # Run a stage when the hash of its inputs, command and settings differs from its
 # stamp: $(1) stage, $(2) input files, $(3) command, $(4) files it must write,
@@ -117,7 +125,7 @@ endef
 # Synthesis
 SYNTH_OUTPUTS := $(BUILD)/synth/idu.v $(BUILD)/synth/reports/summary.txt $(BUILD)/synth/reports/units.txt
 .PHONY: synth final-rtl
-synth: $(if $(filter final eco1 fast,$(REVISION)),final-rtl)
+synth: $(if $(filter final eco1 fast compact,$(REVISION)),final-rtl)
 	$(call run_stage,synth,$(RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FILES) $(SYNTH_KIT),export SYNTH_OUT=$(BUILD)/synth RTL_FILES="$(RTL_FILES)" SYNTH_SDC=constraints/idu_flow.sdc; $(SYNTH),$(SYNTH_OUTPUTS),$(SYNTH_VERSION))
 	@cat $(BUILD)/synth/reports/summary.txt $(BUILD)/synth/reports/units.txt
 
@@ -160,7 +168,7 @@ STAGE_SCRIPTS := $(addprefix flow/,$(addsuffix .tcl,$(STAGES)))
 # Files that the stage scripts source or run, hashed with every stage
 FLOW_SHARED = $(addprefix flow/,common.tcl settings.tcl route_settings.tcl clock_report.tcl picture.tcl \
   port_registers.tcl spares.tcl scan_order.tcl timing_model.tcl gds_merge.py unit_map.py congestion_map.py) \
-  $(LAYOUT_HOOKS)
+  $(LAYOUT_HOOKS) $(if $(IDU_LAYOUT_SETTINGS),flow/compact.tcl)
 
 define layout_stage
 .PHONY: $(1)
@@ -225,6 +233,27 @@ PLACED_DEF := $(if $(filter eco1,$(REVISION)),build/revision-final/place/idu.def
 check-floorplan:
 	@python3 scripts/check_floorplan.py --revision $(REVISION) --routed $(BUILD)/final/idu.def $(PLACED_DEF)
 
+# The floorplan check failing on a copy of the compact placement without the rows above
+# the die's middle, which leaves half the rows that its settings set and its cells far
+# over their utilization window
+FLOORPLAN_FAILS_OUT := build/floorplan-fails
+.PHONY: check-floorplan-fails
+check-floorplan-fails:
+	@mkdir -p $(FLOORPLAN_FAILS_OUT)
+	@awk '$$1 == "DIEAREA" { middle = ($$4 + $$8) / 2 } $$1 == "ROW" && $$5 >= middle { next } { print }' \
+	  build/revision-compact/place/idu.def > $(FLOORPLAN_FAILS_OUT)/half_rows.def
+	@status=0; \
+	python3 scripts/check_floorplan.py --revision compact --settings flow/settings.tcl --settings flow/compact.tcl \
+	  --routed $(FLOORPLAN_FAILS_OUT)/half_rows.def $(FLOORPLAN_FAILS_OUT)/half_rows.def \
+	  > $(FLOORPLAN_FAILS_OUT)/check.log 2>&1 || status=$$?; \
+	grep -E '^floorplan: (FAIL +(outline|utilization)|(PASS|OPEN|FAIL) \()' $(FLOORPLAN_FAILS_OUT)/check.log || true; \
+	if [ $$status -eq 1 ] && grep -q '^floorplan: FAIL     outline ' $(FLOORPLAN_FAILS_OUT)/check.log \
+	  && grep -q '^floorplan: FAIL     utilization .* for the compact revision)' $(FLOORPLAN_FAILS_OUT)/check.log; then \
+	  echo "check-floorplan-fails: the check failed on the outline and the utilization window, as it must"; \
+	else \
+	  echo "check-floorplan-fails: FAILED, the check did not fail on both, log in $(FLOORPLAN_FAILS_OUT)/check.log"; exit 1; \
+	fi
+
 # ECO 1's own targets: base layers unchanged, spare cells used, nets and layers changed
 .PHONY: eco-targets
 eco-targets:
@@ -244,8 +273,8 @@ slvt-share:
 	@python3 scripts/slvt_share.py $(CHECK_NETLIST) $(if $(SLVT_MAX_CELLS),--max-cells $(SLVT_MAX_CELLS))
 
 # Final revision's RTL: the base RTL with eco/final.patch applied to a copy, for eco1
-# eco/eco1.patch after it, and for fast eco/fast.patch after both
-REVISION_PATCHES := eco/final.patch $(if $(filter eco1 fast,$(REVISION)),eco/eco1.patch) \
+# eco/eco1.patch after it (also for compact), and for fast eco/fast.patch after both
+REVISION_PATCHES := eco/final.patch $(if $(filter eco1 fast compact,$(REVISION)),eco/eco1.patch) \
   $(if $(filter fast,$(REVISION)),eco/fast.patch)
 final-rtl:
 	@rm -rf $(BUILD)/rtl
@@ -310,15 +339,16 @@ start-layout:
 	$(MAKE) flow REVISION=final NUM_CORES=$(NUM_CORES)
 
 # Sign-off. Without REVISION, every revision from synthesis to GDS (the base, then the
-# final, eco1 and fast revisions in the same outline), the sign-off command and the own
-# checks of each, the outline and pin comparison and the hand-off views of each, with
-# one verdict line for each revision. With REVISION=, that revision alone.
+# final, eco1 and fast revisions in the same outline, and the compact part in its own),
+# the sign-off command and the own checks of each, the outline and pin comparison, the
+# released layouts against their hashes and the hand-off views of each, with one
+# verdict line for each revision. With REVISION=, that revision alone.
 # SIGNOFF_RECORD=1 writes the run's figures to runs/signoff.csv, and SIGNOFF_RELEASE=1
 # adds the sign-off command's release bars.
 SIGNOFF_OUT := build/signoff/idu-$(REVISION)
 SIGNOFF_DEFINES := $(if $(filter-out base,$(REVISION)),-D revision=$(REVISION) -D design=designs/idu-$(REVISION).json -D build=$(BUILD))
 SIGNOFF_CONFIG := $(if $(filter-out base,$(REVISION)),signoff/idu-$(REVISION).toml,signoff/idu.toml)
-REVISIONS := base final eco1 fast
+REVISIONS := base final eco1 fast compact
 SIGNOFF_RECORD ?=
 SIGNOFF_RELEASE ?=
 SIGNOFF_FLAGS := $(if $(SIGNOFF_RECORD),--record) $(if $(SIGNOFF_RELEASE),--release)
@@ -326,7 +356,7 @@ SIGNOFF_FLAGS := $(if $(SIGNOFF_RECORD),--record) $(if $(SIGNOFF_RELEASE),--rele
 .PHONY: signoff signoff-revision base-flow own-checks
 ifeq ($(SIGNOFF_BOTH),1)
 signoff:
-	@base=passed; final=passed; eco1=passed; fast=passed; outline=passed; \
+	@base=passed; final=passed; eco1=passed; fast=passed; compact=passed; outline=passed; \
 	for revision in $(REVISIONS); do \
 	  $(MAKE) --no-print-directory signoff-revision REVISION=$$revision NUM_CORES=$(NUM_CORES) || eval $$revision=FAILED; \
 	done; \
@@ -342,9 +372,12 @@ signoff:
 	  verdict=$$(tail -n 1 build/signoff/idu-$$revision.log 2> /dev/null || echo "no sign-off log"); \
 	  own=$$(grep -h '^own checks:' build/signoff/own-checks-$$revision.log 2> /dev/null | tail -n 1 || true); \
 	  views=$$(grep -h '^timing models: \(passed\|FAILED\)' build/signoff/handoff-$$revision.log 2> /dev/null | tail -n 1 || true); \
-	  echo "signoff: $$revision $${!revision}: $$verdict; $${own:-own checks: no log}; hand-off $${views:-views: no log}; same outline and pins $$outline"; \
+	  shape="same outline and pins $$outline"; \
+	  [ $$revision != compact ] || shape="outline of its own, ports and pin order judged by the frozen check"; \
+	  echo "signoff: $$revision $${!revision}: $$verdict; $${own:-own checks: no log}; hand-off $${views:-views: no log}; $$shape"; \
 	done; \
-	[ $$base = passed ] && [ $$final = passed ] && [ $$eco1 = passed ] && [ $$fast = passed ] && [ $$outline = passed ]
+	[ $$base = passed ] && [ $$final = passed ] && [ $$eco1 = passed ] && [ $$fast = passed ] && [ $$compact = passed ] && \
+	  [ $$outline = passed ]
 else
 signoff: signoff-revision
 endif
@@ -452,7 +485,7 @@ same-outline:
 # stage into handoff/<revision>/ beside the base's build folder and checked. BUILD may
 # name any revision's build folder, because each later revision's is revision-<name>
 # inside the base's.
-HANDOFF_ROOT := $(patsubst %/revision-fast,%,$(patsubst %/revision-eco1,%,$(patsubst %/revision-final,%,$(BUILD))))
+HANDOFF_ROOT := $(patsubst %/revision-compact,%,$(patsubst %/revision-fast,%,$(patsubst %/revision-eco1,%,$(patsubst %/revision-final,%,$(BUILD)))))
 HANDOFF_OUT := $(HANDOFF_ROOT)/handoff/$(REVISION)
 HANDOFF_REVISIONS := $(if $(filter file,$(origin REVISION)),$(REVISIONS),$(REVISION))
 HANDOFF_SOURCES := $(addprefix $(BUILD)/final/,idu.odb idu.gds idu.lef idu.v idu.spef idu.sdc \

@@ -3,6 +3,11 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source [file join $flow_dir settings.tcl]
 
+# Read a revision's own layout settings over the shared ones
+if {[info exists ::env(IDU_LAYOUT_SETTINGS)] && $::env(IDU_LAYOUT_SETTINGS) ne ""} {
+  source $::env(IDU_LAYOUT_SETTINGS)
+}
+
 set design $::env(DESIGN_NAME)
 set stage_in $::env(STAGE_IN)
 set stage_out $::env(STAGE_OUT)

@@ -8,6 +8,9 @@ set tech [ord::get_db_tech]
 # Route
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+foreach {layers adjustment} $grt_layer_adjustment {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 
 # Leave the clock to the tree builder where no tree has been built yet
 global_route -verbose -allow_congestion -skip_large_fanout_nets $skip_fanout \

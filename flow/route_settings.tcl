@@ -61,7 +61,8 @@ set route_max_setup_miss -20
 set route_max_hold_miss -5
 
 # Keep 4 ps of hold on the extracted routes, because sign-off's extraction read up
-# to 2.2 ps less hold than the router's on the scan paths
+# to 2.2 ps less hold than the router's on the scan paths. It puts a long wire's
+# coupling at the far end, which the fast part's worst ends read 2.0 ps lower.
 set routed_hold_margin 4
 
 # Pad only the ends that miss the routed hold margin in the fast part. Otherwise the
@@ -94,6 +95,11 @@ set layout_tech KLayout/asap7.lyt
 set cell_gds {gds/asap7sc7p5t_28_L_220121a.gds gds/asap7sc7p5t_28_SL_220121a.gds}
 set picture_width 640
 set picture_limit 300000
+
+# Read a revision's own settings over these too
+if {[info exists ::env(IDU_LAYOUT_SETTINGS)] && $::env(IDU_LAYOUT_SETTINGS) ne ""} {
+  source $::env(IDU_LAYOUT_SETTINGS)
+}
 
 # Read the Liberty of every corner, the previous stage and the flow constraints
 proc load_corners {} {

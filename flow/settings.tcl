@@ -105,5 +105,6 @@ set load_return_region_width 21.6
 set signal_layers M2-M7
 set clock_layers M4-M7
 set layer_adjustment 0.25
+set grt_layer_adjustment {}
 set skip_fanout 1000
 set crossbar_band 40.0

@@ -17,9 +17,15 @@ import scan_chains
 # Targets of the plan
 ASPECT_RATIO = 2.0
 ASPECT_TOLERANCE = 0.01
-UTILIZATION_WINDOW = {"base": (51.0, 55.0), "final": (51.5, 55.5), "eco1": (51.5, 55.5), "fast": (52.0, 57.0)}
+UTILIZATION_WINDOW = {"base": (51.0, 55.0), "final": (51.5, 55.5), "eco1": (51.5, 55.5), "fast": (52.0, 57.0),
+                      "compact": (59.0, 63.0)}
 FROZEN_DIE_UM = (198.72, 99.36)
 FROZEN_ROWS = 360
+
+# Revisions laid out in an outline of their own, held to the rows and margin that their
+# settings give. Their issue pin order is left to the sign-off command's pin_order check.
+OWN_OUTLINE = {"compact"}
+
 PORT_REGISTER_BOUND_UM = 20.0
 MACRO_COUNT = 32
 MACRO_MASTER = "fakeram_32x46"
@@ -119,7 +125,7 @@ def pin_side(macro, orient):
     return sides.pop() if len(sides) == 1 else "mixed"
 
 
-def check_die(design, check):
+def check_die(design, settings, check):
     corners = design.die
     if len(corners) == 2:
         (x0, y0), (x1, y1) = corners
@@ -136,9 +142,22 @@ def check_die(design, check):
     check.result("die", abs(ratio - ASPECT_RATIO) <= ASPECT_RATIO * ASPECT_TOLERANCE and width > height,
                  f"die {width:.3f} x {height:.3f} um, width:height {ratio:.4f}:1 (2:1 within 1%, long side east-west)")
     rows = len({row["y"] + index * row["step_y"] for row in design.rows for index in range(row["count_y"])})
-    frozen = abs(width - FROZEN_DIE_UM[0]) < 0.001 and abs(height - FROZEN_DIE_UM[1]) < 0.001 and rows == FROZEN_ROWS
-    check.result("outline", frozen, f"outline {width:.2f} x {height:.2f} um with {rows} rows "
-                 f"(frozen at {FROZEN_DIE_UM[0]} x {FROZEN_DIE_UM[1]} um, {FROZEN_ROWS} rows)")
+    wanted_rows, wanted = FROZEN_ROWS, FROZEN_DIE_UM
+    if check.variant in OWN_OUTLINE:
+        try:
+            wanted_rows = int(settings["core_rows"])
+            margin = float(settings["core_margin"])
+            wanted_height = wanted_rows * float(settings["row_height"]) + 2 * margin
+        except (KeyError, TypeError, ValueError):
+            check.result("outline", False, "the settings give no whole core_rows, row_height and core_margin")
+            return (x0, y0, x1, y1)
+        wanted = (ASPECT_RATIO * wanted_height, wanted_height)
+        basis = (f"{wanted_rows} rows with the {margin:g} um margin at 2:1 as the settings set, "
+                 f"{wanted[0]:.2f} x {wanted[1]:.2f} um")
+    else:
+        basis = f"frozen at {wanted[0]:.2f} x {wanted[1]:.2f} um, {wanted_rows} rows"
+    same = abs(width - wanted[0]) < 0.001 and abs(height - wanted[1]) < 0.001 and rows == wanted_rows
+    check.result("outline", same, f"outline {width:.2f} x {height:.2f} um with {rows} rows ({basis})")
     return (x0, y0, x1, y1)
 
 
@@ -288,6 +307,24 @@ def check_macros(design, library, settings, core, rows, check):
                  + (": " + "; ".join(faults[:4]) if faults else ""))
 
 
+# Span of the load-return pins: the middle third of the edge, or in an outline of its
+# own the load-return band, which stands below the bank rows as the flow places it
+def load_return_span(design, settings, die, variant):
+    x0, y0, x1, y1 = die
+    if variant not in OWN_OUTLINE:
+        height = y1 - y0
+        return y0 + height / 3, y0 + 2 * height / 3, "the middle third"
+    units = design.units
+    band = float(settings["load_return_band"]) * units
+    halo = float(settings["macro_halo"]) * units
+    high = (y0 + y1) / 2 + band / 2
+    macros = [component.y for component in design.components.values() if component.master == MACRO_MASTER]
+    if macros:
+        high = min(high, min(macros) - halo)
+    low = high - band
+    return low, high, f"the load-return band, y {low / units:.2f} to {high / units:.2f} um"
+
+
 def check_pins(design, settings, die, check):
     x0, y0, x1, y1 = die
     sides = {}
@@ -315,14 +352,19 @@ def check_pins(design, settings, die, check):
         elif touched[0] != wanted:
             faults.append(f"{pin.name} is on the {touched[0]} edge, not the {wanted}")
         elif wanted in ("west", "east"):
-            height = y1 - y0
-            if not (y0 + height / 3 <= pin.y <= y0 + 2 * height / 3):
-                faults.append(f"{pin.name} at y {pin.y / design.units:.2f} um is outside the middle third")
+            low, high, where = load_return_span(design, settings, die, check.variant)
+            if not (low <= pin.y <= high):
+                faults.append(f"{pin.name} at y {pin.y / design.units:.2f} um is outside {where}")
     check.result("pins/sides", not faults,
                  f"{len(sides)} pins: issue ports south, fill, frame, response, clock, reset and scan north, "
-                 "load return west and east in the middle third" + (": " + "; ".join(faults[:4]) if faults else ""))
+                 f"load return west and east in {load_return_span(design, settings, die, check.variant)[2]}"
+                 + (": " + "; ".join(faults[:4]) if faults else ""))
 
     # Issue port order from west to east, by port or by bit as the flow sets it
+    if check.variant in OWN_OUTLINE:
+        print(f"floorplan: note     issue pin order of the {check.variant} revision left to the sign-off command's "
+              "pin_order check")
+        return
     order = settings.get("issue_pin_order", "port")
     south = sorted((pin for pin in design.pins.values() if pin.name.startswith("iss_")), key=lambda pin: pin.x)
     faults = []
@@ -574,13 +616,21 @@ def main():
     parser = argparse.ArgumentParser(description="Hold a placed DEF and the flow's settings to the floorplan and scan "
                                                  "targets of the plan.")
     parser.add_argument("def_file")
-    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--settings", action="append",
+                        help="settings file, each over the ones before it (default flow/settings.tcl, then "
+                             "IDU_LAYOUT_SETTINGS where make sets it)")
     parser.add_argument("--revision", default="base", choices=sorted(UTILIZATION_WINDOW))
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--routed", required=True, help="routed DEF, for the port register distances")
     arguments = parser.parse_args()
 
-    for path in (arguments.def_file, arguments.settings, arguments.routed):
+    # Read a revision's own layout settings over the shared ones, as the flow does
+    settings_files = arguments.settings
+    if not settings_files:
+        settings_files = ["flow/settings.tcl"]
+        if os.environ.get("IDU_LAYOUT_SETTINGS"):
+            settings_files.append(os.environ["IDU_LAYOUT_SETTINGS"])
+    for path in (arguments.def_file, *settings_files, arguments.routed):
         if not os.path.exists(path):
             print(f"floorplan: FAIL, no file {path}")
             return 1
@@ -591,16 +641,19 @@ def main():
         return 1
     check = Check(arguments.revision, rows)
 
-    print(f"floorplan: reading {arguments.def_file} and {arguments.settings}")
+    shown = " over ".join(os.path.relpath(path) for path in reversed(settings_files))
+    print(f"floorplan: reading {arguments.def_file} and {shown}")
     library = layout_files.read_lef(layout_files.kit_lefs())
     design = layout_files.read_def(arguments.def_file)
-    settings = read_settings(arguments.settings)
+    settings = {}
+    for path in settings_files:
+        settings.update(read_settings(path))
     print(f"floorplan: {len(design.components)} instances, {len(design.pins)} pins, {len(design.nets)} nets")
     if not design.die or not design.rows:
         print("floorplan: FAIL, the DEF has no die area or no rows")
         return 1
 
-    die = check_die(design, check)
+    die = check_die(design, settings, check)
     rows_boxes = core_box(design, library)
     core = check_utilization(design, library, rows_boxes, check)
     check_macros(design, library, settings, core, rows_boxes, check)

@@ -33,17 +33,18 @@ class Layer:
         self.blocks = []
 
 
-def read_settings(path):
-    """Numeric settings of the flow, from its Tcl settings file."""
+def read_settings(paths):
+    """Numeric settings of the flow, from its Tcl settings files, each over the ones before it."""
     settings = {}
-    with open(path) as handle:
-        for line in handle:
-            match = re.match(r"\s*set\s+(\w+)\s+(-?[0-9.]+)\s*$", line)
-            if match:
-                settings[match.group(1)] = float(match.group(2))
+    for path in paths:
+        with open(path) as handle:
+            for line in handle:
+                match = re.match(r"\s*set\s+(\w+)\s+(-?[0-9.]+)\s*$", line)
+                if match:
+                    settings[match.group(1)] = float(match.group(2))
     for name in ("crossbar_band", "load_return_band", "macro_halo"):
         if name not in settings:
-            raise MarginError(f"{path} does not set {name}")
+            raise MarginError(f"no setting {name} in {', '.join(paths)}")
     return settings
 
 
@@ -449,19 +450,28 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF")
     parser.add_argument("--revision", required=True)
     parser.add_argument("--out", required=True, help="output folder")
-    parser.add_argument("--settings", default=os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))),
-                                                          "flow", "settings.tcl"))
+    parser.add_argument("--settings", action="append",
+                        help="settings file, each over the ones before it (default flow/settings.tcl, then "
+                             "IDU_LAYOUT_SETTINGS where make sets it)")
     parser.add_argument("--tile", type=int, default=4, help="gcells a tile side in the picture")
     parser.add_argument("--ndr-weight", type=float, default=1.5,
                         help="tracks a wire of the clock's double-spacing rule takes")
     parser.add_argument("--max-png-kb", type=float, default=150)
     arguments = parser.parse_args()
-    for path in [arguments.def_file, arguments.settings] + layout_files.kit_lefs():
+
+    # Read a revision's own layout settings over the shared ones, as the flow does
+    settings_files = arguments.settings
+    if not settings_files:
+        settings_files = [os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "flow",
+                                       "settings.tcl")]
+        if os.environ.get("IDU_LAYOUT_SETTINGS"):
+            settings_files.append(os.environ["IDU_LAYOUT_SETTINGS"])
+    for path in [arguments.def_file] + settings_files + layout_files.kit_lefs():
         if not os.path.isfile(path):
             raise MarginError(f"missing {path}")
 
     # Read the kit and the routed layout
-    settings = read_settings(arguments.settings)
+    settings = read_settings(settings_files)
     lefs = layout_files.kit_lefs()
     layers = {name: Layer(name) for name in LAYERS}
     read_tech(lefs[0], layers)
