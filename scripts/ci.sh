@@ -1,30 +1,37 @@
 #!/bin/bash
-# Continuous integration checks: the model, the function checks of the four
-# revisions, the flow of base, final and fast at full size through detailed routing
-# to GDS, the eco1 change on the final layout, and the checks of their layouts. Every
-# step runs, and the run fails if any step failed.
+# Continuous integration checks
 
 set -u
 cd "$(dirname "$0")/.."
 
-CORES=${CI_CORES:-8}
-passed=0
-failed=0
-failures=()
+# Cores of each group, 15 in all
+CHECK_CORES=${CI_CHECK_CORES:-2}
+LAYOUT_CORES=${CI_LAYOUT_CORES:-6}
+FAST_CORES=${CI_FAST_CORES:-3}
+COMPACT_CORES=${CI_COMPACT_CORES:-4}
 
-# Run one named step and count it
+RESULTS=build/ci/results
+LOGS=build/ci/steps
+rm -rf "$RESULTS" "$LOGS"
+mkdir -p "$RESULTS" "$LOGS"
+listing=0
+
+# Run one named step with its output in its own log, and record the result in the group's file
 step() {
   local name=$1
   shift
+  if [ "$listing" -eq 1 ]; then
+    echo "$name"
+    return 0
+  fi
   local start
   start=$(date +%s)
   echo "ci: $name: running"
-  if "$@"; then
-    passed=$((passed + 1))
+  if "$@" > "$LOGS/$name.log" 2>&1; then
+    echo "passed $name" >> "$RESULTS/$group"
     echo "ci: $name: passed in $(( $(date +%s) - start )) s"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
+    echo "failed $name" >> "$RESULTS/$group"
     echo "ci: $name: FAILED after $(( $(date +%s) - start )) s"
   fi
 }
@@ -40,33 +47,41 @@ signoff_step() {
     config=$1
     shift
   fi
-  signoff run "$config" "$@" --out "$out" > "$out.log" 2>&1
+  signoff run "$config" "$@" -j "$CORES" --out "$out" > "$out.log" 2>&1
   local status=$?
   tail -n 40 "$out.log"
   [ "$status" -eq 0 ] || return 1
   tail -n 1 "$out.log" | grep -qE '^SIGNOFF (PASS|OPEN|PARTIAL)'
 }
 
+# Wait for the base's layout, the frozen start of the early checks, or for its group to end
+wait_for_base() {
+  [ "$listing" -eq 0 ] || return 0
+  echo "ci: $group group: waiting for flow-base"
+  while ! grep -q ' flow-base$' "$RESULTS/layout" 2> /dev/null && kill -0 "$layout_pid" 2> /dev/null; do
+    sleep 10
+  done
+}
+
+# Copy a DEF with its first placed cell moved one site to the right
+move_one_cell() {
+  python3 - "$1" "$2" <<'EOF'
+import re
+import sys
+text = open(sys.argv[1]).read()
+start = text.index("\nCOMPONENTS")
+match = re.compile(r"\+ PLACED \( (-?\d+) (-?\d+) \)").search(text, start)
+moved = f"+ PLACED ( {int(match.group(1)) + 54} {match.group(2)} )"
+open(sys.argv[2], "w").write(text[:match.start()] + moved + text[match.end():])
+EOF
+}
+
 FINAL="-D revision=final -D design=designs/idu-final.json -D build=build/revision-final"
 ECO1="-D revision=eco1 -D design=designs/idu-eco1.json -D build=build/revision-eco1"
 FAST=signoff/idu-fast.toml
-mkdir -p build/ci
+COMPACT=signoff/idu-compact.toml
 
-# Reference model and its committed cases
-step model-test make model-test
-step cases-check make cases-check
-
-# Function checks on the RTL of both revisions
-step function-base signoff_step build/ci/function-base --only lock,design,bench,coverage,mutants
-step final-rtl make final-rtl REVISION=final
-step function-final signoff_step build/ci/function-final $FINAL --only design,bench,coverage
-step eco1-rtl make final-rtl REVISION=eco1
-step function-eco1 signoff_step build/ci/function-eco1 $ECO1 --only design,bench,coverage
-step fast-rtl make final-rtl REVISION=fast
-step function-fast signoff_step build/ci/function-fast $FAST --only design,bench,coverage
-
-# The fast RTL against the eco1 RTL, and the check failing on one register's changed next state
-step fast-rtl-equiv make fast-rtl-equiv NUM_CORES="$CORES"
+# The fast RTL check failing on one register's changed next state
 fast_rtl_equiv_fails() {
   local log=build/ci/fast-rtl-equiv-fails.log
   make fast-rtl-equiv FAST_PATCH=tests/formal/fast_bad.patch FAST_EQUIV_OUT=build/ci/fast-rtl-bad NUM_CORES="$CORES" > "$log" 2>&1
@@ -74,11 +89,8 @@ fast_rtl_equiv_fails() {
   grep '^rtl equivalence' "$log"
   [ "$status" -ne 0 ] && grep -q '^rtl equivalence: DIFFERENT' "$log" && grep -q 'differs at u_window\.count\[' "$log"
 }
-step fast-rtl-equiv-fails fast_rtl_equiv_fails
 
-# The fast RTL check proving the gated registers of the gate patch that was tried, and
-# failing on a clock gate that misses a change of its registers
-step fast-rtl-gates make fast-rtl-equiv FAST_PATCH=tests/formal/fast_gates.patch FAST_EQUIV_OUT=build/ci/fast-rtl-gates NUM_CORES="$CORES"
+# The fast RTL check failing on a clock gate that misses a change of its registers
 fast_rtl_gate_fails() {
   local log=build/ci/fast-rtl-gate-fails.log
   make fast-rtl-equiv FAST_PATCH=tests/formal/fast_gate_bad.patch FAST_EQUIV_OUT=build/ci/fast-rtl-gate-bad NUM_CORES="$CORES" > "$log" 2>&1
@@ -86,21 +98,8 @@ fast_rtl_gate_fails() {
   grep '^rtl equivalence' "$log"
   [ "$status" -ne 0 ] && grep -q '^rtl equivalence: DIFFERENT' "$log" && grep -q 'differs at u_bundle_buffer\.slot_valid\[' "$log"
 }
-step fast-rtl-gate-fails fast_rtl_gate_fails
 
-# The full-window case beside the locked eco1 cases, failing on the final RTL
-step window-eco1 make bench-window REVISION=eco1
-step window-fast make bench-window REVISION=fast
-window_fails() {
-  make bench-window REVISION=final > build/ci/window-final.log 2>&1
-  local status=$?
-  grep '^bench:' build/ci/window-final.log
-  [ "$status" -ne 0 ] && grep -q '^bench: FAIL full_window' build/ci/window-final.log
-}
-step window-fails window_fails
-
-# The survivor's proof, and the proof failing on a mutant that the testbench catches
-step mutant-proof make mutant-proof
+# The proof failing on a mutant that the testbench catches
 mutant_proof_fails() {
   local log=build/ci/mutant-proof-fails.log
   make mutant-proof MUTANTS=dispersal-thread2-position3 BUILD=build/ci/mutant-bad > "$log" 2>&1
@@ -108,16 +107,6 @@ mutant_proof_fails() {
   grep '^mutant-proof' "$log"
   [ "$status" -ne 0 ] && [ "$(grep -c '^mutant-proof:   DIFFERS from reset on' "$log")" -eq 3 ]
 }
-step mutant-proof-fails mutant_proof_fails
-
-# The base at full size through detailed routing, GDS and the hand-off views
-step flow-base make flow NUM_CORES="$CORES"
-step reports-base make check-reports NUM_CORES="$CORES"
-step floorplan-base make check-floorplan
-step early-base signoff_step build/ci/early-base --early build/place/idu.def
-step equivalence-base make equivalence NUM_CORES="$CORES"
-step scan-shift-base make scan-shift
-step top-route-base make top-route NUM_CORES="$CORES"
 
 # The chip-level route failing on the abstract whose obstructions cover the pins
 top_route_fails() {
@@ -127,50 +116,8 @@ top_route_fails() {
   grep -E '^top-route: [0-9]+ nets,' build/ci/top-route-blocked.log
   [ "$status" -ne 0 ] && grep -q '^through_obstructions [1-9]' build/ci/top-route-blocked/reports/top_route.rpt
 }
-step top-route-fails top_route_fails
 
-# The final revision in the same outline
-step flow-final make flow REVISION=final NUM_CORES="$CORES"
-step reports-final make check-reports REVISION=final NUM_CORES="$CORES"
-step floorplan-final make check-floorplan REVISION=final
-step early-final signoff_step build/ci/early-final $FINAL --early build/revision-final/place/idu.def
-step equivalence-final make equivalence REVISION=final NUM_CORES="$CORES"
-step top-route-final make top-route REVISION=final NUM_CORES="$CORES"
-
-# Eco1: the change on the final layout, routed, checked against its start and proved
-step flow-eco1 make flow REVISION=eco1 NUM_CORES="$CORES"
-step eco-targets make eco-targets
-step reports-eco1 make check-reports REVISION=eco1 NUM_CORES="$CORES"
-step floorplan-eco1 make check-floorplan REVISION=eco1
-step early-eco1 signoff_step build/ci/early-eco1 $ECO1 --early build/revision-eco1/eco/idu.def
-step equivalence-eco1 make equivalence REVISION=eco1 NUM_CORES="$CORES"
-
-# The start's hash check, failing on a start with one cell moved
-eco_start_fails() {
-  local moved=build/ci/start-moved.def
-  python3 - build/revision-final/final/idu.def "$moved" <<'EOF'
-import re
-import sys
-text = open(sys.argv[1]).read()
-start = text.index("\nCOMPONENTS")
-match = re.compile(r"\+ PLACED \( (-?\d+) (-?\d+) \)").search(text, start)
-moved = f"+ PLACED ( {int(match.group(1)) + 54} {match.group(2)} )"
-open(sys.argv[2], "w").write(text[:match.start()] + moved + text[match.end():])
-EOF
-  python3 scripts/base_layers.py "$moved" --expect eco/eco1.start
-  [ $? -eq 1 ]
-}
-step eco-start-fails eco_start_fails
-
-# The fast part at 869 ps in the same outline
-step flow-fast make flow REVISION=fast NUM_CORES="$CORES"
-step reports-fast make check-reports REVISION=fast NUM_CORES="$CORES"
-step floorplan-fast make check-floorplan REVISION=fast
-step early-fast signoff_step build/ci/early-fast $FAST --early build/revision-fast/place/idu.def
-step equivalence-fast make equivalence REVISION=fast NUM_CORES="$CORES"
-step top-route-fast make top-route REVISION=fast NUM_CORES="$CORES"
-
-# The SLVT share check, failing on the base's routed netlist with one scan flop made SLVT
+# The SLVT share check failing on the base's routed netlist with one scan flop made SLVT
 slvt_share_fails() {
   local netlist=build/ci/one-slvt-flop.v
   python3 - build/final/idu.v "$netlist" << 'EOF' || return 1
@@ -189,11 +136,171 @@ EOF
   echo "$output"
   [ "$status" -eq 1 ] && grep -q '^slvt share: FAIL, 1 sequential SLVT cell that' <<< "$output"
 }
-step slvt-share-fails slvt_share_fails
 
-# The audit's delay-cell, power and SLVT count checks failing on their bad inputs
-step power-audit-fails make power-audit-fails
-step same-outline make same-outline
+# The full-window case failing on the final RTL
+window_fails() {
+  make bench-window REVISION=final > build/ci/window-final.log 2>&1
+  local status=$?
+  grep '^bench:' build/ci/window-final.log
+  [ "$status" -ne 0 ] && grep -q '^bench: FAIL full_window' build/ci/window-final.log
+}
+
+# The start's hash check failing on a start with one cell moved
+eco_start_fails() {
+  local moved=build/ci/start-moved.def
+  move_one_cell build/revision-final/final/idu.def "$moved" || return 1
+  python3 scripts/base_layers.py "$moved" --expect eco/eco1.start
+  [ $? -eq 1 ]
+}
+
+# The released-layout check failing on a final layout with one cell moved
+released_fails() {
+  local build=build/ci/released-moved
+  mkdir -p $build/revision-final/final
+  move_one_cell build/revision-final/final/idu.def $build/revision-final/final/idu.def || return 1
+  local output status
+  output=$(make --no-print-directory released-layouts REVISION=final RELEASED_BUILD=$build)
+  status=$?
+  echo "$output"
+  [ "$status" -ne 0 ] && [ "$(grep -c '^released-layouts: final FAILED against' <<< "$output")" -eq 2 ]
+}
+
+# Model, cases, the base's function checks and the proofs
+checks_group() {
+  step model-test make model-test
+  step cases-check make cases-check
+  step function-base signoff_step build/ci/function-base --only lock,design,bench,coverage,mutants
+
+  step fast-rtl-equiv make fast-rtl-equiv NUM_CORES="$CORES"
+  step fast-rtl-equiv-fails fast_rtl_equiv_fails
+  step fast-rtl-gates make fast-rtl-equiv FAST_PATCH=tests/formal/fast_gates.patch FAST_EQUIV_OUT=build/ci/fast-rtl-gates NUM_CORES="$CORES"
+  step fast-rtl-gate-fails fast_rtl_gate_fails
+
+  step mutant-proof make mutant-proof
+  step mutant-proof-fails mutant_proof_fails
+
+  step power-audit-fails make power-audit-fails
+}
+
+# Base, final and eco1 in turn. Every use of a revision's RTL copy rebuilds it (final-rtl
+# removes the folder first), so all steps of a revision stay in one group.
+layout_group() {
+  # Base
+  step flow-base make flow NUM_CORES="$CORES"
+  step released-base make released-layouts REVISION=base
+  step reports-base make check-reports NUM_CORES="$CORES"
+  step floorplan-base make check-floorplan
+  step early-base signoff_step build/ci/early-base --early build/place/idu.def
+  step equivalence-base make equivalence NUM_CORES="$CORES"
+  step scan-shift-base make scan-shift
+  step top-route-base make top-route NUM_CORES="$CORES"
+  step top-route-fails top_route_fails
+  step slvt-share-fails slvt_share_fails
+
+  # Final
+  step final-rtl make final-rtl REVISION=final
+  step function-final signoff_step build/ci/function-final $FINAL --only design,bench,coverage
+  step window-fails window_fails
+  step flow-final make flow REVISION=final NUM_CORES="$CORES"
+  step released-final make released-layouts REVISION=final
+  step reports-final make check-reports REVISION=final NUM_CORES="$CORES"
+  step floorplan-final make check-floorplan REVISION=final
+  step early-final signoff_step build/ci/early-final $FINAL --early build/revision-final/place/idu.def
+  step equivalence-final make equivalence REVISION=final NUM_CORES="$CORES"
+  step top-route-final make top-route REVISION=final NUM_CORES="$CORES"
+
+  # Eco1 on the final layout
+  step eco1-rtl make final-rtl REVISION=eco1
+  step function-eco1 signoff_step build/ci/function-eco1 $ECO1 --only design,bench,coverage
+  step window-eco1 make bench-window REVISION=eco1
+  step flow-eco1 make flow REVISION=eco1 NUM_CORES="$CORES"
+  step eco-targets make eco-targets
+  step reports-eco1 make check-reports REVISION=eco1 NUM_CORES="$CORES"
+  step floorplan-eco1 make check-floorplan REVISION=eco1
+  step early-eco1 signoff_step build/ci/early-eco1 $ECO1 --early build/revision-eco1/eco/idu.def
+  step equivalence-eco1 make equivalence REVISION=eco1 NUM_CORES="$CORES"
+  step eco-start-fails eco_start_fails
+  step released-fails released_fails
+}
+
+# Fast part at 869 ps
+fast_group() {
+  step fast-rtl make final-rtl REVISION=fast
+  step function-fast signoff_step build/ci/function-fast $FAST --only design,bench,coverage
+  step window-fast make bench-window REVISION=fast
+  step flow-fast make flow REVISION=fast NUM_CORES="$CORES"
+  step released-fast make released-layouts REVISION=fast
+  step reports-fast make check-reports REVISION=fast NUM_CORES="$CORES"
+  step floorplan-fast make check-floorplan REVISION=fast
+  step equivalence-fast make equivalence REVISION=fast NUM_CORES="$CORES"
+  step top-route-fast make top-route REVISION=fast NUM_CORES="$CORES"
+  wait_for_base
+  step early-fast signoff_step build/ci/early-fast $FAST --early build/revision-fast/place/idu.def
+}
+
+# Compact part
+compact_group() {
+  step flow-compact make flow REVISION=compact NUM_CORES="$CORES"
+  step reports-compact make check-reports REVISION=compact NUM_CORES="$CORES"
+  step floorplan-compact make check-floorplan REVISION=compact
+  step floorplan-compact-fails make check-floorplan-fails
+  step equivalence-compact make equivalence REVISION=compact NUM_CORES="$CORES"
+  step top-route-compact make top-route REVISION=compact NUM_CORES="$CORES"
+  wait_for_base
+  step early-compact signoff_step build/ci/early-compact $COMPACT --early build/revision-compact/place/idu.def
+}
+
+# Every layout in the base's outline with its pins
+tail_group() {
+  step same-outline make same-outline
+}
+
+# List the steps first, so that a step that a crashed group never ran counts as failed
+GROUP_NAMES=(checks layout fast compact tail)
+broken=()
+for name in "${GROUP_NAMES[@]}"; do
+  ( listing=1; CORES=0; "${name}_group" ) > "$RESULTS/$name.steps" || broken+=("$name-group")
+done
+
+# Run the groups side by side, each on its own cores
+launch() {
+  ( group=$1; CORES=$2; "${1}_group" ) &
+}
+launch layout "$LAYOUT_CORES"
+layout_pid=$!
+launch checks "$CHECK_CORES"
+launch fast "$FAST_CORES"
+launch compact "$COMPACT_CORES"
+wait
+
+group=tail
+CORES=$LAYOUT_CORES
+tail_group
+
+# Show the output of every step
+for name in "${GROUP_NAMES[@]}"; do
+  while read -r step_name; do
+    echo "ci: output of $step_name"
+    cat "$LOGS/$step_name.log" 2> /dev/null
+  done < "$RESULTS/$name.steps"
+done
+
+# Count the results, a step without one as failed
+passed=0
+failed=${#broken[@]}
+failures=("${broken[@]}")
+for name in "${GROUP_NAMES[@]}"; do
+  while read -r step_name; do
+    result=$(awk -v step="$step_name" '$2 == step { print $1 }' "$RESULTS/$name" 2> /dev/null)
+    if [ "$result" = passed ]; then
+      passed=$((passed + 1))
+    else
+      [ -n "$result" ] || echo "ci: $step_name: no result"
+      failed=$((failed + 1))
+      failures+=("$step_name")
+    fi
+  done < "$RESULTS/$name.steps"
+done
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "ci: $passed passed, $failed failed"
