@@ -386,3 +386,86 @@ reading and from the kit's Liberty files. The rows carry the ids of that review.
      - minor
      - Target 8,761 um2; the area and delay-cell targets stand or fall together.
      - ``cell_area_um2`` goal and ``make delay-cells REVISION=fast`` at release 1.3
+
+Release 1.4 review
+------------------
+
+The plan's section on the compact part was reviewed before its limits were written, from
+the requirements, the rest of the plan, the flow's settings, floorplan, pin, grid and
+spare scripts, the sign-off configurations and the run records. Every case was worked
+out by reading, and none was run. The review found the die goal binding (337 rows give
+17,354 um2), and found sound the placed and routed utilization, the conflict in the bank
+rows, the room for pins on every edge and the IR drop on the unchanged grid. The rows
+carry the ids of that review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The four bands stack to 102.64 um (north strip 15.80, bank rows with halo 25.24,
+       load return 21.6, crossbar 40) in a core of 90.72 um. A load-return band at
+       mid-height leaves the north strip 9.32 um (1,711 um2), less than the fill unit
+       with its scan flops. Below the bank rows the two buses share 49.68 um with 1,692
+       clear M4 and M6 tracks against 1,916, and the final revision's hottest M4 and M6
+       tiles, up to 95%, scale past 100%.
+     - serious
+     - The stack is derived in numbers in the plan. The north strip stays, the
+       load-return band stands directly below the bank rows, the buses are sized from
+       the final revision's routed use by layer, and tracks are won back on M2, on M6
+       over the bank rows and by lower density in the overlap. The overlap's gcells gate
+       the first global route.
+     - The compact part's first global route, with overflow by layer, the congestion map
+       and the layout picture, in ``runs/compact-trial.rst``
+   * - C2
+     - CI took 31.2 minutes beside a release run at release 1.3, and the compact part's
+       flow, flow reports, floorplan check, early check and equivalence add about 6 to 7
+       minutes, which puts CI near 38 minutes. No CI run had been timed alone, and the
+       step list left out the report and floorplan checks.
+     - serious
+     - The compact steps are those of the fast part. CI runs four groups side by side on
+       the machine's 15 cores (checks, base with final and eco1, fast, compact), with the
+       early checks after the base's layout, and per-step times come from one run timed
+       alone, beside a release 1.3 baseline timed the same way.
+     - CI per-step times of one run alone in a clean clone with an empty HOME, in
+       ``runs/release-1.4.rst``
+   * - C3
+     - The compact part shares the fast part's flow options (chains by clock leaf, split
+       modes, hold padded only where it misses, no placement again after the tree), so a
+       change to them for the denser layout moves the fast layout and no check fails.
+       ``make same-outline`` compares die, rows, macros and pins, ``eco/eco1.start``
+       covers the final layout alone, and the record check allows 2%.
+     - serious
+     - Base-layer hashes of release 1.3's base, final and fast layouts in ``released/``,
+       checked after each rebuild in CI and in ``make signoff``. The compact part's
+       values stand in ``flow/compact.tcl``, which only its revision reads.
+     - ``make released-layouts`` in CI and in the release run, seen to fail once on a
+       final layout with one cell moved
+   * - C4
+     - An own check of the compact part's pin edges and order would repeat the sign-off
+       command's frozen ``pin_order`` item.
+     - minor
+     - No own check. The frozen check alone judges ports, edges and order.
+     - The frozen check (``ports``, ``pin_order``) of ``idu-compact`` alone
+   * - C5
+     - Utilization was only recorded, while the floorplan check held every revision to
+       the frozen outline and 360 rows and had no window for the compact part.
+     - minor
+     - The floorplan check holds the compact part to its own outline and rows and to a
+       placed window of 59 to 63%.
+     - ``make check-floorplan REVISION=compact`` on the compact placement, seen to fail
+       once outside the window
+   * - C6
+     - Chip integration was said to take only a new abstract, but the issue-pin pitch
+       falls from 0.109 to 0.102 um, the east-most issue pin moves 12.96 um against the
+       west-most, and a pin's layer can change with the strap positions.
+     - minor
+     - The integration notes give the new pitches and layers and say that the chip-level
+       routes to the block change.
+     - The compact abstract's check and its chip-level route in ``make handoff``, and the
+       integration notes

@@ -770,3 +770,490 @@ stays checked on a case that passes.
 
 If three different, well-founded attempts miss a goal, it stays in ``signoff/pending``
 with its best figure and cause, and the README says which figure is short.
+
+Release 1.4: the compact part
+-----------------------------
+
+The next core generation gives the decode unit a smaller slot. The compact part is the
+eco1 RTL as it stands, laid out again at 952 ps in a 2:1 outline of at most 17,300 um2.
+It carries no patch and no new register, and it keeps the ports, the clock, the modes,
+the port budgets and every limit of ``idu``. The port names, their edges and their order
+along each edge are those of the base. The pins stand at new places along the shorter
+edges, so chip integration takes a new abstract and routes to it again. The base, final,
+eco1 and fast layouts stay exactly as released.
+
+.. list-table:: Outlines
+   :header-rows: 1
+
+   * - Item
+     - Frozen outline
+     - Compact part
+   * - Die
+     - 198.72 x 99.36 um, 19,745 um2
+     - 185.76 x 92.88 um, 17,253 um2
+   * - Core
+     - 196.56 x 97.20 um, 19,106 um2
+     - 183.60 x 90.72 um, 16,656 um2
+   * - Rows of 0.27 um, margin
+     - 360, 1.08 um
+     - 336, 1.08 um
+
+The die goal binds. One more row gives 186.30 x 93.15 um, which is 17,354 um2.
+
+Targets
+~~~~~~~
+
+.. list-table:: Release 1.4 targets of the compact part
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Measured by
+   * - Die
+     - 2:1, whole rows, at most 17,300 um2
+     - Sign-off goal ``die_area_um2``
+   * - Placed utilization
+     - 59 to 63%
+     - ``make check-floorplan REVISION=compact``
+   * - Setup at SS, hold at FF, both modes
+     - 0 or more at 952 ps in ``func`` and 10 ns in ``shift``, with the uncertainty and
+       derates of ``idu``
+     - Sign-off ``slack``
+   * - Global route before detailed routing
+     - No overflow on any layer
+     - Global-route report of the route stage, overflow by layer
+   * - Router DRC, antennas, DRC and LVS
+     - None, as in the other revisions
+     - Route stage report, sign-off DRC and LVS
+   * - Static IR drop on each rail
+     - At most 3%, 1.2 mW a macro
+     - Sign-off ``ir``
+   * - SLVT cells
+     - At most 32% of cells, none sequential
+     - ``make slvt-share REVISION=compact``
+   * - Ports, edges, pin order
+     - Those of the base
+     - Sign-off ``frozen`` with ``ports`` and ``pin_order``
+   * - Spare cells
+     - The same kinds in every group, every site within 25 um of each kind, the lane
+       and configuration groups beside their logic
+     - ``make check-floorplan REVISION=compact``
+   * - Port registers
+     - Within 20 um of their pins, with the same exempt ports
+     - ``make check-floorplan REVISION=compact``
+   * - Throughput, latency
+     - 2 bundles a cycle with ``CTRL`` bit 4 at 0 and at 1, at most 5 cycles
+     - Locked testbench, sign-off ``bench``
+
+Sizing
+~~~~~~
+
+At RTL freeze the final revision placed at 53.4% of the 19,106 um2 core, so its placed
+cells and macros take about 10,200 um2. With the 720 spare cells of release 1.1 it placed
+at 53.9%, about 10,300 um2. In the compact core of 16,656 um2 the same netlist places at
+61.2% and 61.8%, inside the window. After the tree and repair, release 1.1's final layout
+held 8,761 um2 of cells and 2,179 um2 of macros, 57.3% of the frozen core, which would be
+65.7% of the compact one. Most of that growth is the 7,816 hold delay cells of the final
+layout (about 500 um2), so the compact part takes the fast part's flow options that cut
+them (Flow and settings, below).
+
+Bands from the north down
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The data flow runs north to south as in the frozen outline, and four bands share the
+core height. Coordinates below are die coordinates, with the core from 1.08 um.
+
+The macro stage puts the north macro row at the largest multiple of 2.16 um that leaves
+``macro_block_top`` (15.12 um) above the row's top edge::
+
+   north_y = floor((core top - 15.12 - 11.2) / 2.16) x 2.16
+   frozen:  floor((98.28 - 26.32) / 2.16) = 33, north_y = 71.28 um
+   compact: floor((91.80 - 26.32) / 2.16) = 30, north_y = 64.80 um
+
+Each row pitch is 11.2 um rounded up to the grid, 12.96 um, so the south row stands at
+51.84 um in the compact core and the two rows span 24.16 um, or 25.24 um with the halo
+below them. The north strip above the rows is 15.80 um in both cores.
+
+The load-return band (``load_return_band``, 21.6 um) is centred at the die's mid-height
+unless it would reach the macro halo, in which case its top is held at the halo
+(``load_return_limits`` in ``flow/common.tcl``). Centred in the compact die it would span
+35.64 to 57.24 um, across the halo at 50.76 um, so it lands directly below the bank rows.
+In the frozen die the same rule holds it 3.24 um below the centre. The crossbar band
+(``crossbar_band``) takes 40 um from the core's south edge.
+
+.. list-table:: Band stack
+   :header-rows: 1
+
+   * - Band
+     - Height (um)
+     - Frozen core, y (um)
+     - Compact core, y (um)
+   * - North strip
+     - 15.80
+     - 82.48 to 98.28
+     - 76.00 to 91.80
+   * - Bank rows with halo
+     - 25.24
+     - 57.24 to 82.48
+     - 50.76 to 76.00
+   * - Load-return band
+     - 21.60
+     - 35.64 to 57.24
+     - 29.16 to 50.76
+   * - Crossbar band
+     - 40.00
+     - 1.08 to 41.08
+     - 1.08 to 41.08
+   * - Sum of the bands
+     - 102.64
+     -
+     -
+   * - Core
+     -
+     - 97.20
+     - 90.72
+   * - Overlap of the two buses
+     -
+     - 35.64 to 41.08, 5.44 um
+     - 29.16 to 41.08, 11.92 um
+
+The north strip cannot give. It holds the fill unit, whose 1,624 um2 of synthesized cells
+and 1,727 flops grow to about 1,750 um2 as scan flops (``SDFHx1`` is 0.073 um2 larger
+than ``DFFHQNx1``). A load-return band at mid-height would shrink the strip to 9.32 um,
+1,711 um2 of core, less than the fill unit alone. So both buses share the 49.68 um of
+core below the bank rows' halo.
+
+Note that the band now reaches 1.8 um below the middle third of the die height
+(30.96 um), where the frozen outline kept its load-return pins. The floorplan check
+therefore holds the compact part's load-return pins to the band's limits.
+
+Bank rows
+~~~~~~~~~
+
+Each field is two rows of four macros. The pairs are mirrored, so that their west-edge
+pins face a pin channel and their backs abut, and the four fields abut as well. A field is
+4 x 6.08 um of macros and two pin channels wide.
+
+.. list-table:: Bank-row widths
+   :header-rows: 1
+
+   * - Pin channel
+     - Field
+     - Four fields
+     - Core
+     - Left at each end
+   * - 10.8 um, frozen core
+     - 45.92 um
+     - 183.68 um
+     - 196.56 um
+     - 6.44 um
+   * - 10.8 um, compact core
+     - 45.92 um
+     - 183.68 um
+     - 183.60 um
+     - does not fit
+   * - 9.18 um, compact core
+     - 42.68 um
+     - 170.72 um
+     - 183.60 um
+     - 6.44 um
+
+The compact part uses pin channels of 9.18 um (170 sites), set in ``flow/compact.tcl``.
+The fields then take 4 x (4 x 6.08 + 2 x 9.18) = 170.72 um and leave 6.44 um at each end,
+as much as the frozen outline's (196.56 - 183.68) / 2. Once the block is snapped to the
+0.054 um site, the west end is 6.43 um and the east end 6.45 um. Both stay above the
+5.4 um ``narrow_channel`` rule, so the end rows are not blocked and keep their taps.
+
+A ``fakeram_32x46`` has 100 signal pins, all on M4 at its west edge: 46 read data,
+46 write data, 5 address, chip enable, write enable and clock. Two facing macros
+therefore bring 200 pins into a channel in each row. The vertical layers give a 9.18 um
+channel the tracks below. The core grid's M5 and M7 strap pairs (pitch 5.4 um) run
+through the channels. A track is counted as taken when a default wire on it would stand
+closer than the wide-metal spacing (0.072 um) to a strap.
+
+.. list-table:: Vertical tracks of one pin channel
+   :header-rows: 1
+
+   * - Layer
+     - Pitch
+     - Tracks in 9.18 um
+     - Strap pairs
+     - Left in 9.18 um
+     - Left in 10.8 um
+   * - M3
+     - 0.036 um
+     - 255
+     - none
+     - 254 or more
+     - 299 or more
+   * - M5
+     - 0.048 um
+     - 191
+     - one or two, 9 to 19 tracks
+     - 171 or more
+     - 205 or more
+   * - M7
+     - 0.064 um
+     - 143
+     - two, 43 to 46 tracks
+     - 96 or more
+     - 122 or more
+   * - Total
+     -
+     - 589
+     -
+     - 521 or more
+     - 626 or more
+
+In the final revision's routed layout, at most 186 signal wires on M3, M5 and M7 cross
+any channel between the two macro rows, so the narrower channel still holds well over
+twice the wires that a channel carries.
+
+Track budget below the bank rows
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Below the halo of the bank rows the frozen core has 56.16 um and the compact core
+49.68 um. The tracks there were counted on the final revision's routed layout at the
+die's centre line. The compact core has the same track grid and strap offsets from the
+same origin, so its counts are those below 50.76 um.
+
+.. list-table:: Horizontal tracks below the bank rows
+   :header-rows: 1
+
+   * - Layer
+     - Pitch
+     - Frozen core
+     - Clear of rails or straps
+     - Compact core
+     - Clear of rails or straps
+   * - M2
+     - 0.036 um, 7 a row
+     - 1,456
+     - 1,248
+     - 1,288
+     - 1,104
+   * - M4
+     - 0.048 um
+     - 1,170
+     - 1,170
+     - 1,035
+     - 1,035
+   * - M6
+     - 0.064 um
+     - 878
+     - 746
+     - 776
+     - 657
+   * - M4 and M6
+     -
+     - 2,048
+     - 1,916
+     - 1,811
+     - 1,692
+
+The buses are sized from the final revision's routed use by layer, which
+``make routing-margin REVISION=final`` measures on ``build/revision-final/final/idu.def``
+and writes to ``build/routing-margin/final``. The last column assumes that the same wires
+are squeezed into the compact core's clear tracks, 1,692 against 1,916 for M4 and M6
+(a factor of 1.13, the same for M2).
+
+.. list-table:: Routed use of the final revision, frozen core
+   :header-rows: 1
+
+   * - Band
+     - Layer
+     - Used
+     - Hottest tile
+     - Hottest tile scaled to the compact core
+   * - Crossbar
+     - M2
+     - 22.5%
+     - 67.2%
+     - 76%
+   * - Crossbar
+     - M4
+     - 43.2%
+     - 88.5%
+     - 100%
+   * - Crossbar
+     - M6
+     - 39.1%
+     - 95.0%
+     - 108%
+   * - Load return
+     - M2
+     - 33.3%
+     - 73.2%
+     - 83%
+   * - Load return
+     - M4
+     - 62.3%
+     - 89.1%
+     - 101%
+   * - Load return
+     - M6
+     - 61.5%
+     - 94.0%
+     - 106%
+
+The hottest M4 and M6 tiles would reach 100 to 108%, so the compact floorplan has to win
+tracks back. You have three levers. M2 is 77.5% free in the crossbar band and can take
+short select and stage-local wires. M6 over the bank rows carries only the core straps at
+5.4 um and can take the load-return bus or the bank-read buses. Placement density can be
+capped in the overlap. The gcells of the overlap gate the first global route, and none
+may end over capacity before detailed routing.
+
+Pins
+~~~~
+
+The pins keep their edges, layers and order, and each group is spread evenly over the
+free tracks of its stretch (``flow/pins.tcl``). The issue pins stand between the corner
+keep-outs (``pin_corner_keepout``, 2.0 um), so the south edge gives them 185.76 - 2 x 2.0
+= 181.76 um against 194.72 um. The north groups follow their fields and the die's centre,
+and the load-return pins fill the band on each side. The counts are those of the base's
+layout (2,756 signal pins).
+
+.. list-table:: Pin pitches
+   :header-rows: 1
+
+   * - Edge, group
+     - Pins
+     - Layers
+     - Frozen stretch, pitch
+     - Compact stretch, pitch
+   * - South, issue ports
+     - 1,782
+     - M5, M7
+     - 194.72 um, 0.109 um
+     - 181.76 um, 0.102 um
+   * - North, fill syllable 0
+     - 82
+     - M5, M7
+     - 45.92 um, 0.560 um
+     - 42.68 um, 0.520 um
+   * - North, fill syllable 1
+     - 82
+     - M5, M7
+     - 37.83 um, 0.461 um
+     - 34.59 um, 0.422 um
+   * - North, fill syllable 2
+     - 82
+     - M5, M7
+     - 37.81 um, 0.461 um
+     - 34.57 um, 0.422 um
+   * - North, fill control and frame update
+     - 84
+     - M5, M7
+     - 2 x 7.5 um, 0.179 um
+     - 2 x 7.5 um, 0.179 um
+   * - North, ``clk`` and ``rst_n``
+     - 2
+     - M7
+     - 0.6 um
+     - 0.6 um
+   * - North, response
+     - 33
+     - M5, M7
+     - 40.95 um, 1.241 um
+     - 37.71 um, 1.143 um
+   * - North, scan
+     - 33
+     - M5, M7
+     - 10.0 um, 0.303 um
+     - 10.0 um, 0.303 um
+   * - West, ``load_return_in``
+     - 288
+     - M4, M6
+     - 21.6 um, 0.075 um
+     - 21.6 um, 0.075 um
+   * - East, ``load_return_out``
+     - 288
+     - M4, M6
+     - 21.6 um, 0.075 um
+     - 21.6 um, 0.075 um
+
+On the base's south edge the 1,782 issue pins took 5,448 free M5 and M7 tracks, so the
+shorter edge still leaves room. The east-most issue pin moves 12.96 um west against the
+west-most, the die's centre moves from 99.36 to 92.88 um, and the load-return pins move
+6.48 um down. A pin takes the layer of the free track that its place falls on, so its
+layer can change with the strap positions. The integration notes give the new pitches and
+say that the chip-level routes to the block change.
+
+Spare cells and power grid
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare grid keeps its 20 um pitch, which gives 9 columns by 5 rows of 20.4 x 18.1 um
+on the compact core. The 9 points of the fourth row fall on the bank rows, which leaves
+36 grid groups, and with the 16 lane groups and the 2 configuration groups the compact
+part has 54 groups of 12 cells. The power grid keeps its layers, widths and pitches.
+
+Flow and settings
+~~~~~~~~~~~~~~~~~
+
+The compact part takes the fast part's flow options of release 1.3:
+
+* Scan chains are stitched again by clock leaf once the tree is built.
+* From the tree on, ``func`` is timed with ``scan_en`` held low, and hold in ``shift`` is
+  repaired in a pass of its own.
+* Hold repair on extracted routes pads only the ends that miss the margin.
+* The repair after the tree does not place the cells again, so spares and port registers
+  stay where placement put them.
+
+The recovery stage on the routed database is used only if a report shows that it is
+needed. Every value that the compact part changes (rows, pin channels, the global
+router's reserve on M2, the routed hold margin) stands in ``flow/compact.tcl``, which only
+``REVISION=compact`` reads, after ``flow/settings.tcl`` and the route settings. The shared
+settings and the released layouts are untouched.
+
+The compact part shares the fast part's options, so a change to them for the denser
+layout would also move the fast layout, and neither ``make same-outline`` (die, rows,
+macros, pins) nor the record check would see it. The base-layer hashes of release 1.3's
+base, final and fast layouts stand in ``released/``, and ``make released-layouts`` checks
+each rebuilt layout against its hash in CI and in ``make signoff``. The final layout is
+also checked against ``eco/eco1.start``.
+
+Each floorplan is judged at placement and global route with the congestion map and the
+layout picture, and only a layout with no overflow and setup nearly met goes on to
+detailed routing. If three different, well-founded floorplans miss the die goal, the miss
+stays in ``signoff/pending`` with its best figure and cause.
+
+Sign-off
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Revision, level
+     - ``compact``, ``idu-compact``
+   * - Configuration
+     - ``signoff/idu-compact.toml``, which includes ``signoff/idu-compact.limits.toml``
+       (locked) and ``signoff/idu-common.toml``
+   * - Limits
+     - Those of ``idu``, with the goal ``die_area_um2`` at most 17,300
+   * - Frozen
+     - Start at the base's final DEF, keep ``ports`` and ``pin_order``
+   * - Function
+     - The eco1 RTL files unchanged, the locked testbench and eco1 cases, the
+       full-window case as an extra bench
+
+``make signoff`` builds and signs off all five revisions, and ``make same-outline`` still
+compares the four of the frozen outline. The sign-off command's frozen check alone judges
+the compact part's ports, edges and pin order. The floorplan check holds the compact part
+to its own outline and rows and to its placed window.
+
+CI runs the compact part's steps as it runs the fast part's (flow through detailed
+routing, flow reports, floorplan check, early check, equivalence). Four groups run side
+by side on the machine's 15 cores: the model and function checks on 2, the base, final
+and eco1 in turn on 6, the fast part on 3 and the compact part on 4. The early checks of
+the fast and compact parts wait for the base's layout, their frozen start. A layout
+comes out the same at any thread count, which the released-layout hashes confirm in every
+run. Per-step times come from one CI run timed alone in a clean clone with an empty HOME,
+beside a release 1.3 baseline timed the same way, and the total must stay within 30
+minutes.
+
+Trial and closure
+~~~~~~~~~~~~~~~~~
+
+Results of the trial and of the closure are in the compact trial record.

@@ -14,6 +14,23 @@ idu-base,setup_slack_ns,0.053669
 idu-base,synth_cells,45114
 idu-base,timed_endpoints,49142
 idu-base,wire_length_um,524920
+idu-compact,bench_bundles_per_cycle,2
+idu-compact,bench_bundles_per_cycle_a_on_m_off,2
+idu-compact,bench_bundles_per_cycle_a_on_m_on,2
+idu-compact,bench_decode_lanes,6
+idu-compact,bundles_per_cycle_per_three_lanes,1
+idu-compact,cell_area_um2,8354.72
+idu-compact,core_area_um2,16656.2
+idu-compact,die_area_um2,17253.4
+idu-compact,excepted_endpoints,0
+idu-compact,exceptions,2
+idu-compact,hold_slack_ns,0.007115
+idu-compact,period_ns,0.952
+idu-compact,power_mw,161.499
+idu-compact,setup_slack_ns,0.027657
+idu-compact,synth_cells,45317
+idu-compact,timed_endpoints,49142
+idu-compact,wire_length_um,530009
 idu-eco1,bench_bundles_per_cycle,2
 idu-eco1,bench_bundles_per_cycle_a_on_m_off,2
 idu-eco1,bench_bundles_per_cycle_a_on_m_on,2
