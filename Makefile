@@ -276,12 +276,20 @@ slvt-share:
 # eco/eco1.patch after it (also for compact), and for fast eco/fast.patch after both
 REVISION_PATCHES := eco/final.patch $(if $(filter eco1 fast compact,$(REVISION)),eco/eco1.patch) \
   $(if $(filter fast,$(REVISION)),eco/fast.patch)
+# The copy is made apart and takes the place of the old one only where they differ, so
+# that a check reading an unchanged copy beside a later step of the same revision (CI
+# runs them side by side) never finds it missing.
 final-rtl:
-	@rm -rf $(BUILD)/rtl
 	@mkdir -p $(BUILD)
-	@cp -r rtl $(BUILD)/rtl
-	@for patch in $(REVISION_PATCHES); do patch -s -p1 -d $(BUILD) < $$patch; done
-	@echo "final-rtl: $(REVISION_PATCHES) applied to a copy in $(BUILD)/rtl"
+	@work=$$(mktemp -d $(BUILD)/rtl-copy.XXXXXX) && cp -r rtl $$work/rtl && \
+	for patch in $(REVISION_PATCHES); do patch -s -p1 -d $$work < $$patch || { rm -rf $$work; exit 1; }; done; \
+	if diff -rq $$work/rtl $(BUILD)/rtl > /dev/null 2>&1; then \
+	  echo "final-rtl: $(BUILD)/rtl already holds the RTL with $(REVISION_PATCHES) applied"; \
+	else \
+	  rm -rf $(BUILD)/rtl && mv -T $$work/rtl $(BUILD)/rtl && \
+	  echo "final-rtl: $(REVISION_PATCHES) applied to a copy in $(BUILD)/rtl"; \
+	fi; \
+	status=$$?; rm -rf $$work; exit $$status
 
 # Equivalence of the fast RTL with the eco1 RTL, register for register. FAST_PATCH
 # names another patch of timing changes in place of eco/fast.patch.

@@ -4,10 +4,13 @@
 set -u
 cd "$(dirname "$0")/.."
 
-# Cores of each group, 15 in all
-CHECK_CORES=${CI_CHECK_CORES:-2}
-LAYOUT_CORES=${CI_LAYOUT_CORES:-6}
-FAST_CORES=${CI_FAST_CORES:-3}
+# Threads of each group: 21 on the machine's 15 cores, because a group keeps its
+# threads busy only in parts of its steps (the load stayed near 9 with 15 given)
+CHECK_CORES=${CI_CHECK_CORES:-3}
+RTL_CORES=${CI_RTL_CORES:-2}
+BASE_CORES=${CI_BASE_CORES:-4}
+FINAL_CORES=${CI_FINAL_CORES:-4}
+FAST_CORES=${CI_FAST_CORES:-4}
 COMPACT_CORES=${CI_COMPACT_CORES:-4}
 
 RESULTS=build/ci/results
@@ -58,9 +61,28 @@ signoff_step() {
 wait_for_base() {
   [ "$listing" -eq 0 ] || return 0
   echo "ci: $group group: waiting for flow-base"
-  while ! grep -q ' flow-base$' "$RESULTS/layout" 2> /dev/null && kill -0 "$layout_pid" 2> /dev/null; do
+  while ! grep -q ' flow-base$' "$RESULTS/base" 2> /dev/null && kill -0 "$base_pid" 2> /dev/null; do
     sleep 10
   done
+}
+
+# Run a step beside the group's next steps (an early check, which reads only the placed
+# layout, the frozen start and its revision's RTL copy); the group waits for it at its end
+beside() {
+  if [ "$listing" -eq 1 ]; then
+    step "$@"
+    return 0
+  fi
+  step "$@" &
+}
+
+# Run a step beside the group's next steps once the base's layout is there
+after_base() {
+  if [ "$listing" -eq 1 ]; then
+    step "$@"
+    return 0
+  fi
+  ( wait_for_base; step "$@" ) &
 }
 
 # Copy a DEF with its first placed cell moved one site to the right
@@ -165,89 +187,94 @@ released_fails() {
   [ "$status" -ne 0 ] && [ "$(grep -c '^released-layouts: final FAILED against' <<< "$output")" -eq 2 ]
 }
 
-# Model, cases, the base's function checks and the proofs
+# Model, cases, the base's function checks and the mutant proof
 checks_group() {
   step model-test make model-test
   step cases-check make cases-check
   step function-base signoff_step build/ci/function-base --only lock,design,bench,coverage,mutants
+  step mutant-proof make mutant-proof
+  step mutant-proof-fails mutant_proof_fails
+  step power-audit-fails make power-audit-fails
+}
 
+# The fast RTL's proofs and the function checks of the final, eco1 and fast RTL. A
+# revision's RTL copy is rebuilt only where it differs (final-rtl), so these read the
+# same copy as the revision's layout group beside them.
+rtl_group() {
   step fast-rtl-equiv make fast-rtl-equiv NUM_CORES="$CORES"
   step fast-rtl-equiv-fails fast_rtl_equiv_fails
   step fast-rtl-gates make fast-rtl-equiv FAST_PATCH=tests/formal/fast_gates.patch FAST_EQUIV_OUT=build/ci/fast-rtl-gates NUM_CORES="$CORES"
   step fast-rtl-gate-fails fast_rtl_gate_fails
 
-  step mutant-proof make mutant-proof
-  step mutant-proof-fails mutant_proof_fails
-
-  step power-audit-fails make power-audit-fails
+  step final-rtl make final-rtl REVISION=final
+  step function-final signoff_step build/ci/function-final $FINAL --only design,bench,coverage
+  step window-fails window_fails
+  step eco1-rtl make final-rtl REVISION=eco1
+  step function-eco1 signoff_step build/ci/function-eco1 $ECO1 --only design,bench,coverage
+  step window-eco1 make bench-window REVISION=eco1
+  step fast-rtl make final-rtl REVISION=fast
+  step function-fast signoff_step build/ci/function-fast $FAST --only design,bench,coverage
+  step window-fast make bench-window REVISION=fast
 }
 
-# Base, final and eco1 in turn. Every use of a revision's RTL copy rebuilds it (final-rtl
-# removes the folder first), so all steps of a revision stay in one group.
-layout_group() {
-  # Base
+# Base
+base_group() {
   step flow-base make flow NUM_CORES="$CORES"
+  beside early-base signoff_step build/ci/early-base --early build/place/idu.def
   step released-base make released-layouts REVISION=base
   step reports-base make check-reports NUM_CORES="$CORES"
   step floorplan-base make check-floorplan
-  step early-base signoff_step build/ci/early-base --early build/place/idu.def
   step equivalence-base make equivalence NUM_CORES="$CORES"
   step scan-shift-base make scan-shift
   step top-route-base make top-route NUM_CORES="$CORES"
   step top-route-fails top_route_fails
   step slvt-share-fails slvt_share_fails
+  wait
+}
 
-  # Final
-  step final-rtl make final-rtl REVISION=final
-  step function-final signoff_step build/ci/function-final $FINAL --only design,bench,coverage
-  step window-fails window_fails
+# Final, then eco1 on the final layout
+final_group() {
   step flow-final make flow REVISION=final NUM_CORES="$CORES"
+  after_base early-final signoff_step build/ci/early-final $FINAL --early build/revision-final/place/idu.def
   step released-final make released-layouts REVISION=final
   step reports-final make check-reports REVISION=final NUM_CORES="$CORES"
   step floorplan-final make check-floorplan REVISION=final
-  step early-final signoff_step build/ci/early-final $FINAL --early build/revision-final/place/idu.def
   step equivalence-final make equivalence REVISION=final NUM_CORES="$CORES"
   step top-route-final make top-route REVISION=final NUM_CORES="$CORES"
 
-  # Eco1 on the final layout
-  step eco1-rtl make final-rtl REVISION=eco1
-  step function-eco1 signoff_step build/ci/function-eco1 $ECO1 --only design,bench,coverage
-  step window-eco1 make bench-window REVISION=eco1
   step flow-eco1 make flow REVISION=eco1 NUM_CORES="$CORES"
+  after_base early-eco1 signoff_step build/ci/early-eco1 $ECO1 --early build/revision-eco1/eco/idu.def
   step eco-targets make eco-targets
   step reports-eco1 make check-reports REVISION=eco1 NUM_CORES="$CORES"
   step floorplan-eco1 make check-floorplan REVISION=eco1
-  step early-eco1 signoff_step build/ci/early-eco1 $ECO1 --early build/revision-eco1/eco/idu.def
   step equivalence-eco1 make equivalence REVISION=eco1 NUM_CORES="$CORES"
   step eco-start-fails eco_start_fails
   step released-fails released_fails
+  wait
 }
 
 # Fast part at 869 ps
 fast_group() {
-  step fast-rtl make final-rtl REVISION=fast
-  step function-fast signoff_step build/ci/function-fast $FAST --only design,bench,coverage
-  step window-fast make bench-window REVISION=fast
   step flow-fast make flow REVISION=fast NUM_CORES="$CORES"
+  after_base early-fast signoff_step build/ci/early-fast $FAST --early build/revision-fast/place/idu.def
   step released-fast make released-layouts REVISION=fast
   step reports-fast make check-reports REVISION=fast NUM_CORES="$CORES"
   step floorplan-fast make check-floorplan REVISION=fast
   step equivalence-fast make equivalence REVISION=fast NUM_CORES="$CORES"
   step top-route-fast make top-route REVISION=fast NUM_CORES="$CORES"
-  wait_for_base
-  step early-fast signoff_step build/ci/early-fast $FAST --early build/revision-fast/place/idu.def
+  wait
 }
 
 # Compact part
 compact_group() {
   step flow-compact make flow REVISION=compact NUM_CORES="$CORES"
+  after_base early-compact signoff_step build/ci/early-compact $COMPACT --early build/revision-compact/place/idu.def
   step reports-compact make check-reports REVISION=compact NUM_CORES="$CORES"
   step floorplan-compact make check-floorplan REVISION=compact
   step floorplan-compact-fails make check-floorplan-fails
   step equivalence-compact make equivalence REVISION=compact NUM_CORES="$CORES"
   step top-route-compact make top-route REVISION=compact NUM_CORES="$CORES"
-  wait_for_base
-  step early-compact signoff_step build/ci/early-compact $COMPACT --early build/revision-compact/place/idu.def
+  wait
 }
 
 # Every layout in the base's outline with its pins
@@ -256,7 +283,7 @@ tail_group() {
 }
 
 # List the steps first, so that a step that a crashed group never ran counts as failed
-GROUP_NAMES=(checks layout fast compact tail)
+GROUP_NAMES=(checks rtl base final fast compact tail)
 broken=()
 for name in "${GROUP_NAMES[@]}"; do
   ( listing=1; CORES=0; "${name}_group" ) > "$RESULTS/$name.steps" || broken+=("$name-group")
@@ -266,15 +293,17 @@ done
 launch() {
   ( group=$1; CORES=$2; "${1}_group" ) &
 }
-launch layout "$LAYOUT_CORES"
-layout_pid=$!
-launch checks "$CHECK_CORES"
+launch base "$BASE_CORES"
+base_pid=$!
+launch final "$FINAL_CORES"
 launch fast "$FAST_CORES"
 launch compact "$COMPACT_CORES"
+launch checks "$CHECK_CORES"
+launch rtl "$RTL_CORES"
 wait
 
 group=tail
-CORES=$LAYOUT_CORES
+CORES=$BASE_CORES
 tail_group
 
 # Show the output of every step
