@@ -174,6 +174,16 @@ over. The 4 ps in use is enough only where no end at the margin has a long wire 
 capture branch. Note that recovery keeps hold at the same margin, so a higher margin
 also leaves recovery a little less to swap.
 
+The compact part
+----------------
+
+The compact part was built with the 7 ps margin (``routed_hold_margin`` in
+``flow/compact.tcl``). Its route stage padded only the ends under 7 ps, and the flow's
+final report read hold at FF of +7.5 ps in ``func``. The full ``idu-compact`` sign-off
+at commit 5130ffd (``runs/signoff.csv``) read +7.1 ps, 0.4 ps below the flow. The two
+worst ends were not compared, and the gap was not split by factor as above. Sign-off's
+hold stays above 0 by 7.1 ps; the margin had allowed for up to 6.1 ps of difference.
+
 Commands
 --------
 
@@ -201,8 +211,9 @@ Not checked
 -----------
 
 - Hold at SS and TT, and setup, were not compared.
-- No layout was built with a 7 ps margin, and the eco1 layout at 952 ps was not timed.
-  The margin rests on this layout's differences.
+- The margin rests on this layout's differences. The compact part, built with it, was
+  compared by its two worst figures alone; its ends were not listed and compared one
+  by one, and the eco1 layout at 952 ps was not timed.
 - ``signoff run --only slack`` was not run, since the sign-off session was reproduced
   from its own files to 3.30 ps.
 - Sign-off's extraction script with ``-coupling_threshold 1000`` kept every coupling
