@@ -4,14 +4,18 @@
 set -u
 cd "$(dirname "$0")/.."
 
-# Threads of each group: 21 on the machine's 15 cores, because a group keeps its
-# threads busy only in parts of its steps (the load stayed near 9 with 15 given)
-CHECK_CORES=${CI_CHECK_CORES:-3}
+# Threads of each group. The early checks run at most two at a time (EARLY_SLOTS), each
+# with three checks side by side, and the layout groups keep their threads busy only in
+# parts of the flow, so the machine's 15 cores stay loaded without the budgeted proofs
+# running out of time.
+CHECK_CORES=${CI_CHECK_CORES:-2}
 RTL_CORES=${CI_RTL_CORES:-2}
-BASE_CORES=${CI_BASE_CORES:-4}
-FINAL_CORES=${CI_FINAL_CORES:-4}
-FAST_CORES=${CI_FAST_CORES:-4}
-COMPACT_CORES=${CI_COMPACT_CORES:-4}
+BASE_CORES=${CI_BASE_CORES:-3}
+FINAL_CORES=${CI_FINAL_CORES:-3}
+FAST_CORES=${CI_FAST_CORES:-3}
+COMPACT_CORES=${CI_COMPACT_CORES:-3}
+EARLY_CORES=3
+EARLY_SLOTS=2
 
 RESULTS=build/ci/results
 LOGS=build/ci/steps
@@ -67,7 +71,8 @@ wait_for_base() {
 }
 
 # Run a step beside the group's next steps (an early check, which reads only the placed
-# layout, the frozen start and its revision's RTL copy); the group waits for it at its end
+# layout, the frozen start and its revision's RTL copy, or a function check, which reads
+# only the RTL copy); the group waits for it at its end
 beside() {
   if [ "$listing" -eq 1 ]; then
     step "$@"
@@ -83,6 +88,35 @@ after_base() {
     return 0
   fi
   ( wait_for_base; step "$@" ) &
+}
+
+# Run an early check in one of EARLY_SLOTS slots, waiting for a free one
+early_check() {
+  local slot status
+  while :; do
+    for slot in $(seq "$EARLY_SLOTS"); do
+      ( flock -n 9 || exit 200
+        echo "ci: early slot $slot from $(date +%T)"
+        CORES=$EARLY_CORES signoff_step "$@" ) 9> "build/ci/early-slot-$slot.lock"
+      status=$?
+      [ "$status" -eq 200 ] || return "$status"
+    done
+    sleep 5
+  done
+}
+
+# Function checks of the final and eco1 RTL, in turn
+final_functions() {
+  step function-final signoff_step build/ci/function-final $FINAL --only design,bench,coverage
+  step window-fails window_fails
+  step function-eco1 signoff_step build/ci/function-eco1 $ECO1 --only design,bench,coverage
+  step window-eco1 make bench-window REVISION=eco1
+}
+
+# Function checks of the fast RTL, in turn
+fast_functions() {
+  step function-fast signoff_step build/ci/function-fast $FAST --only design,bench,coverage
+  step window-fast make bench-window REVISION=fast
 }
 
 # Copy a DEF with its first placed cell moved one site to the right
@@ -187,40 +221,29 @@ released_fails() {
   [ "$status" -ne 0 ] && [ "$(grep -c '^released-layouts: final FAILED against' <<< "$output")" -eq 2 ]
 }
 
-# Model, cases, the base's function checks and the mutant proof
+# Model, cases, the mutant proof and the base's function checks
 checks_group() {
   step model-test make model-test
   step cases-check make cases-check
-  step function-base signoff_step build/ci/function-base --only lock,design,bench,coverage,mutants
   step mutant-proof make mutant-proof
   step mutant-proof-fails mutant_proof_fails
+  step function-base signoff_step build/ci/function-base --only lock,design,bench,coverage,mutants
   step power-audit-fails make power-audit-fails
 }
 
-# The fast RTL's proofs and the function checks of the final, eco1 and fast RTL. A
-# revision's RTL copy is rebuilt only where it differs (final-rtl), so these read the
-# same copy as the revision's layout group beside them.
+# The fast RTL's proofs
 rtl_group() {
   step fast-rtl-equiv make fast-rtl-equiv NUM_CORES="$CORES"
   step fast-rtl-equiv-fails fast_rtl_equiv_fails
   step fast-rtl-gates make fast-rtl-equiv FAST_PATCH=tests/formal/fast_gates.patch FAST_EQUIV_OUT=build/ci/fast-rtl-gates NUM_CORES="$CORES"
   step fast-rtl-gate-fails fast_rtl_gate_fails
-
-  step final-rtl make final-rtl REVISION=final
-  step function-final signoff_step build/ci/function-final $FINAL --only design,bench,coverage
-  step window-fails window_fails
-  step eco1-rtl make final-rtl REVISION=eco1
-  step function-eco1 signoff_step build/ci/function-eco1 $ECO1 --only design,bench,coverage
-  step window-eco1 make bench-window REVISION=eco1
-  step fast-rtl make final-rtl REVISION=fast
-  step function-fast signoff_step build/ci/function-fast $FAST --only design,bench,coverage
-  step window-fast make bench-window REVISION=fast
 }
 
-# Base
+# Base, its early check beside the rest of its flow once it is placed
 base_group() {
+  step place-base make place NUM_CORES="$CORES"
+  beside early-base early_check build/ci/early-base --early build/place/idu.def
   step flow-base make flow NUM_CORES="$CORES"
-  beside early-base signoff_step build/ci/early-base --early build/place/idu.def
   step released-base make released-layouts REVISION=base
   step reports-base make check-reports NUM_CORES="$CORES"
   step floorplan-base make check-floorplan
@@ -232,10 +255,15 @@ base_group() {
   wait
 }
 
-# Final, then eco1 on the final layout
+# Final, then eco1 on the final layout. The RTL copies are made first, and the function
+# checks read them beside the flow, which finds them unchanged (final-rtl).
 final_group() {
+  step final-rtl make final-rtl REVISION=final
+  step eco1-rtl make final-rtl REVISION=eco1
+  if [ "$listing" -eq 1 ]; then final_functions; else final_functions & fi
+  step place-final make place REVISION=final NUM_CORES="$CORES"
+  after_base early-final early_check build/ci/early-final $FINAL --early build/revision-final/place/idu.def
   step flow-final make flow REVISION=final NUM_CORES="$CORES"
-  after_base early-final signoff_step build/ci/early-final $FINAL --early build/revision-final/place/idu.def
   step released-final make released-layouts REVISION=final
   step reports-final make check-reports REVISION=final NUM_CORES="$CORES"
   step floorplan-final make check-floorplan REVISION=final
@@ -243,11 +271,12 @@ final_group() {
   step top-route-final make top-route REVISION=final NUM_CORES="$CORES"
 
   step flow-eco1 make flow REVISION=eco1 NUM_CORES="$CORES"
-  after_base early-eco1 signoff_step build/ci/early-eco1 $ECO1 --early build/revision-eco1/eco/idu.def
+  after_base early-eco1 early_check build/ci/early-eco1 $ECO1 --early build/revision-eco1/eco/idu.def
   step eco-targets make eco-targets
   step reports-eco1 make check-reports REVISION=eco1 NUM_CORES="$CORES"
   step floorplan-eco1 make check-floorplan REVISION=eco1
-  step equivalence-eco1 make equivalence REVISION=eco1 NUM_CORES="$CORES"
+  # Eco1's proof found its relation at 6 threads in 241 s and ran out of its budget at 4
+  step equivalence-eco1 make equivalence REVISION=eco1 NUM_CORES=6
   step eco-start-fails eco_start_fails
   step released-fails released_fails
   wait
@@ -255,8 +284,11 @@ final_group() {
 
 # Fast part at 869 ps
 fast_group() {
+  step fast-rtl make final-rtl REVISION=fast
+  if [ "$listing" -eq 1 ]; then fast_functions; else fast_functions & fi
+  step place-fast make place REVISION=fast NUM_CORES="$CORES"
+  after_base early-fast early_check build/ci/early-fast $FAST --early build/revision-fast/place/idu.def
   step flow-fast make flow REVISION=fast NUM_CORES="$CORES"
-  after_base early-fast signoff_step build/ci/early-fast $FAST --early build/revision-fast/place/idu.def
   step released-fast make released-layouts REVISION=fast
   step reports-fast make check-reports REVISION=fast NUM_CORES="$CORES"
   step floorplan-fast make check-floorplan REVISION=fast
@@ -267,8 +299,9 @@ fast_group() {
 
 # Compact part
 compact_group() {
+  step place-compact make place REVISION=compact NUM_CORES="$CORES"
+  after_base early-compact early_check build/ci/early-compact $COMPACT --early build/revision-compact/place/idu.def
   step flow-compact make flow REVISION=compact NUM_CORES="$CORES"
-  after_base early-compact signoff_step build/ci/early-compact $COMPACT --early build/revision-compact/place/idu.def
   step reports-compact make check-reports REVISION=compact NUM_CORES="$CORES"
   step floorplan-compact make check-floorplan REVISION=compact
   step floorplan-compact-fails make check-floorplan-fails
