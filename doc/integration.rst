@@ -1,23 +1,24 @@
 Integration notes
 =================
 
-``idu`` is delivered as one hardened block for each core, in one outline for its four
-revisions: the base, the final, eco1, the final revision's layout with the metal-only
-ECO 1 (`Spare cells and ECO 1`_), and fast, eco1's function laid out for 1.15 GHz
-(`Fast part`_). You build every view from a checkout with ``make flow`` (base) or
-``make flow REVISION=final``, ``eco1`` or ``fast``. The views of a later revision are
-written under ``build/revision-<name>`` instead of ``build``.
+``idu`` is delivered as one hardened block for each core, in one outline for four of its
+five revisions: the base, the final, eco1, the final revision's layout with the
+metal-only ECO 1 (`Spare cells and ECO 1`_), and fast, eco1's function laid out for
+1.15 GHz (`Fast part`_). The fifth, compact, is eco1's function in a smaller outline of
+its own (`Compact part`_). You build every view from a checkout with ``make flow``
+(base) or ``make flow REVISION=final``, ``eco1``, ``fast`` or ``compact``. The views of
+a later revision are written under ``build/revision-<name>`` instead of ``build``.
 
 Views
 -----
 
-``make handoff`` collects the views of the four revisions from the final stage into
+``make handoff`` collects the views of the five revisions from the final stage into
 ``build/handoff/<revision>/`` and checks them, and ``make handoff REVISION=final`` does
 one revision. The target reads what ``make flow``
 wrote and stops if a file of the final stage is missing. It writes only the shift-mode
 constraints itself. ``BUILD=<folder>`` points it at another build folder, inside which
-the later revisions' builds are ``revision-final``, ``revision-eco1`` and
-``revision-fast``. Each folder holds the files below and
+the later revisions' builds are ``revision-final``, ``revision-eco1``,
+``revision-fast`` and ``revision-compact``. Each folder holds the files below and
 ``manifest.csv``, which gives every file's revision, corner, mode, size, SHA-256 and how
 it was made.
 
@@ -224,8 +225,9 @@ What was not checked
 Outline and pins
 ----------------
 
-The die is 198.72 x 99.36 um with the core 1.08 um inside it. Signal pins are on M5
-and M7 on the north and south edges and on M4 and M6 on the west and east edges.
+The frozen outline of the base, final, eco1 and fast revisions is a die of 198.72 x
+99.36 um with the core 1.08 um inside it (the compact part's is in `Compact part`_).
+Signal pins are on M5 and M7 on the north and south edges and on M4 and M6 on the west and east edges.
 Signal routing stays on M1 to M7. The supply pins are the M9 straps, 1.6 um wide at a
 10.8 um pitch, VDD and VSS alternating. You must feed every M9 strap, because the IR
 drop of the block was judged with each strap fed over its whole length.
@@ -364,3 +366,109 @@ What differs:
 Software programs the fast part as eco1, with ``CTRL`` bit 4 written after every reset
 for the final revision's port assignment.
 
+
+Compact part
+------------
+
+The compact revision is the part for the smaller slot of the next core generation:
+eco1's function at 1.05 GHz (952 ps), laid out again in an outline of its own. With
+``scan_en`` low it matches eco1 in every cycle, ``ID`` 0x49445503 and ``CTRL`` bit 4
+included. Its ports, their names, directions and widths, the edge of each port and the
+order of the pins along each edge are the base's, and so are the clock, the modes, every
+port budget and every limit. The sign-off command holds its ports and pin order to the
+base's layout. Its pins stand at new places, so the chip-level routes to the block
+change, and the chip takes the compact part's own abstract and views, in
+``build/handoff/compact/`` (``make handoff REVISION=compact``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Frozen outline (base, final, eco1, fast)
+     - Compact part
+   * - Die
+     - 198.72 x 99.36 um, 19,745 um2
+     - 185.76 x 92.88 um, 17,253 um2
+   * - Core
+     - 1.08 um inside the die, 360 rows
+     - 1.08 um inside the die, 336 rows
+   * - Macros
+     - 32 ``fakeram_32x46`` in two rows of 16 below the north strip
+     - the same 32 in two rows of 16, with 9.18 um pin channels in place of 10.8 um
+       (the plan, Release 1.4: the compact part)
+   * - Power pins
+     - M9 straps, 1.6 um wide at a 10.8 um pitch, VDD and VSS alternating
+     - the same straps, the same pitch and offset, over the shorter die
+   * - Spare groups
+     - 60 (720 cells)
+     - 54 (648 cells), of the same kinds and names
+
+Pins keep their layers by edge: M5 and M7 on the north and south edges, M4 and M6 on
+the west and east edges, and signal routing stays on M1 to M7. Each group is spread
+evenly over the free tracks of its stretch, so a pin takes the layer of the free track
+that its place falls on, and a pin's layer can differ from the frozen outline's.
+
+.. list-table:: Pin pitches of the compact part
+   :header-rows: 1
+
+   * - Edge, group
+     - Pins
+     - Stretch
+     - Pitch
+   * - South, issue ports
+     - 1,782
+     - 181.76 um, between 2.0 um corner keep-outs
+     - 0.102 um (0.109 um in the frozen outline)
+   * - North, fill syllable 0
+     - 82
+     - 42.68 um
+     - 0.520 um
+   * - North, fill syllables 1 and 2
+     - 82 each
+     - 34.59 and 34.57 um
+     - 0.422 um
+   * - North, fill control and frame update
+     - 84
+     - 2 x 7.5 um
+     - 0.179 um
+   * - North, ``clk`` and ``rst_n``
+     - 2
+     - 0.6 um
+     - either side of the die's centre, x = 92.88 um
+   * - North, response
+     - 33
+     - 37.71 um
+     - 1.143 um
+   * - North, scan
+     - 33
+     - 10.0 um
+     - 0.303 um
+   * - West ``load_return_in``, east ``load_return_out``
+     - 288 each
+     - 21.6 um, y = 29.16 to 50.76 um
+     - 0.075 um
+
+Against the frozen outline, the east-most issue pin moves 12.96 um west of where it
+stood relative to the west-most, the die's centre moves from 99.36 to 92.88 um, and the
+load-return pins move 6.48 um down, to directly below the macro rows' halo. The north
+groups follow their macro fields and the die's centre. Every route from the chip to the
+block must therefore be made again against the compact abstract; none of the frozen
+outline's routes fits it.
+
+The hand-off views are those of the table in `Views`_, written by the same steps, and
+the abstract check and the chip-level route ran on them in the release 1.4 run. Its
+figures at sign-off are in the release record of release 1.4, and below.
+
+- Power at TT on the four-thread workload: 161.5 mW, of which 133.4 mW in the macros,
+  estimates as for every revision.
+- Static IR drop: 1.32% on VDD and 1.21% on VSS, worst at bank macros, with the same
+  grid fed over its 17 M9 straps a rail, at the workload's power.
+- Clock: mean register arrival 277.8 ps at SS, 164.6 ps at FF and 205.6 ps at TT;
+  register skew 29.0, 19.8 and 21.2 ps; the macros clocked 112.9, 61.4 and 80.3 ps ahead
+  of the registers (``build/revision-compact/final/reports/clock.rpt``).
+- ``clk`` and ``rst_n`` stand either side of the die's centre on the north edge, at
+  x = 92.752 and 93.008 um.
+
+Software programs the compact part as eco1, with ``CTRL`` bit 4 written after every
+reset for the final revision's port assignment. Its scan chains are its own, stitched by
+placement, so the scan outputs and the test patterns are its own too.

@@ -1256,4 +1256,22 @@ minutes.
 Trial and closure
 ~~~~~~~~~~~~~~~~~
 
-Results of the trial and of the closure are in the compact trial record.
+The first global route of the 336-row outline (``make REVISION=compact``) placed at
+61.6% and left 146 tracks over the 25% reserve, on M2, M4 and M6, all in the overlap of
+the load-return and crossbar bands at the die's centre line; setup at SS read -25.5 ps
+on the global routes. Three ideas were judged at global route, in the order above:
+
+* Try 1 as planned: one edge stayed over at 10% and at 5% after repair. Stopped before
+  detailed routing.
+* Placement density held to 50% in the crossbar's centre: placement failed, because
+  tap cells lie under the capped area. Rejected.
+* M2 given more of its tracks (10% reserve at ``grt``, 2% at the route stage): overflow
+  at ``grt`` fell to 86, the route stage ended with none at 5%, and detailed routing
+  gave no violation with setup +14.6 ps and hold +6.4 ps. Taken, with the routed hold
+  margin of 7 ps from the hold correlation record.
+
+M6 over the bank rows and another macro arrangement were not tried, because the M2
+build routed. The taken build met every limit in the outline of 17,253 um2: the full
+sign-off of ``idu-compact`` at commit 5130ffd gave SIGNOFF PASS with setup +27.7 ps,
+hold +7.1 ps and 8,354.7 um2 of cells (``runs/signoff.csv``). The compact trial record gives
+each attempt's figures, and the release 1.4 record the release run.

@@ -482,9 +482,109 @@ decided something stands beside this table.
      - 0
      - 8,534.4 routed cells
      - ``release-1.3.rst``
+   * - before 5130ffd, try 1
+     - compact, 336 rows
+     - global route (25% reserve)
+     - -25.5
+     - -113
+     - not read
+     - 146
+     - not routed
+     - 10,264
+     - ``compact-trial.rst``
+   * - before 5130ffd, try 1
+     - compact
+     - route stage global route, after repair
+     - +2.1
+     - 0
+     - -2.8
+     - 1 (at 5%)
+     - not routed
+     - 10,264
+     - ``compact-trial.rst``
+   * - before 5130ffd, density cap
+     - compact
+     - placement failed (taps under the cap)
+     - not reached
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``compact-trial.rst``
+   * - before 5130ffd, M2
+     - compact
+     - detailed route
+     - +14.6
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - not read
+     - ``compact-trial.rst``
+   * - 5130ffd
+     - compact
+     - full sign-off, SIGNOFF PASS
+     - +27.7
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 8,354.7 routed cells
+     - ``compact-trial.rst``
+   * - 45698c4, clean clone
+     - base
+     - release sign-off, SIGNOFF PASS
+     - +53.7
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 8,699.1 routed cells
+     - ``release-1.4.rst``
+   * - 45698c4, clean clone
+     - final
+     - release sign-off, SIGNOFF PASS
+     - +26.8
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 8,761.2 routed cells
+     - ``release-1.4.rst``
+   * - 45698c4, clean clone
+     - eco1
+     - release sign-off, SIGNOFF PASS
+     - +28.4
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - the final's
+     - ``release-1.4.rst``
+   * - 45698c4, clean clone
+     - fast
+     - release sign-off, SIGNOFF FAIL on the pending power goal
+     - +6.4
+     - 0
+     - +3.3
+     - 0
+     - 0
+     - 8,534.4 routed cells
+     - ``release-1.4.rst``
+   * - 45698c4, clean clone
+     - compact
+     - release sign-off, SIGNOFF PASS
+     - +27.7
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 8,354.7 routed cells
+     - ``release-1.4.rst``
 
-The area column is taken at placement, except in the rows of release 1.3, which give the
-routed standard-cell area of the sign-off command. Slack is at 869 ps for the fast revision. The clock tree, hold buffers and repair raise
+The area column is taken at placement, except in the rows of releases 1.3 and 1.4 and the
+compact part's sign-off, which give the routed standard-cell area of the sign-off command. Slack is at 869 ps for the fast revision. The clock tree, hold buffers and repair raise
 the routed base to 10,863 um2 (57% of the core) at commit 7357e7f. Slack in the
 sign-off rows is the sign-off command's, and the flow's routed figures for commit
 38af26c are +51.3 ps (base) and +14.3 ps (final). Eco1 has no placement of its own, and the
