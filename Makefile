@@ -455,10 +455,12 @@ eligibility-slack:
 	  $(PNR) flow/eligibility_slack.tcl > $(ELIGIBILITY_OUT)/eligibility.log
 	@cat $(ELIGIBILITY_OUT)/eligibility_slack.rpt
 
-# Base-layer hashes of the layouts of release 1.3 in released/, and the check of the
-# rebuilt layouts against them, with the final layout also against eco1's start.
-# REVISION= checks one, and RELEASED_BUILD names another build folder.
-RELEASED_REVISIONS := base final fast
+# Base-layer hashes of the released layouts in released/ (base, final and fast from
+# release 1.3, compact from release 1.4), and the check of the rebuilt layouts against
+# them, with the final layout also against eco1's start. REVISION= checks one, and
+# RELEASED_BUILD names another build folder. make release-hashes REVISION=<name> writes
+# the hash of that one revision's build and of no other.
+RELEASED_REVISIONS := base final fast compact
 RELEASED_BUILD ?= build
 RELEASED_CHECK := $(if $(filter file,$(origin REVISION)),$(RELEASED_REVISIONS),$(REVISION))
 released_def = $(RELEASED_BUILD)/$(if $(filter-out base,$(1)),revision-$(1)/)final/idu.def
@@ -467,9 +469,11 @@ RELEASED_HASHES := $(foreach revision,$(RELEASED_CHECK),$(revision):released/$(r
 
 .PHONY: release-hashes released-layouts
 release-hashes:
+	@if [ "$(origin REVISION)" != "command line" ] || [ -z "$(filter $(REVISION),$(RELEASED_REVISIONS))" ]; then \
+	  echo "release-hashes: name one revision of $(RELEASED_REVISIONS), as make release-hashes REVISION=fast"; exit 1; \
+	fi
 	@mkdir -p released
-	@$(foreach revision,$(RELEASED_REVISIONS),python3 scripts/base_layers.py $(call released_def,$(revision)) \
-	  --write released/$(revision).layers;)
+	python3 scripts/base_layers.py $(call released_def,$(REVISION)) --write released/$(REVISION).layers
 
 released-layouts:
 	@failed=0; \

@@ -209,16 +209,18 @@ eco_start_fails() {
   [ $? -eq 1 ]
 }
 
-# The released-layout check failing on a final layout with one cell moved
+# The released-layout check failing on a revision's layout with one cell moved: twice
+# for the final layout (its released hash and eco1's start), once for the others
 released_fails() {
-  local build=build/ci/released-moved
-  mkdir -p $build/revision-final/final
-  move_one_cell build/revision-final/final/idu.def $build/revision-final/final/idu.def || return 1
+  local revision=$1 build=build/ci/released-moved-$1 expected=1
+  [ "$revision" != final ] || expected=2
+  mkdir -p $build/revision-$revision/final
+  move_one_cell build/revision-$revision/final/idu.def $build/revision-$revision/final/idu.def || return 1
   local output status
-  output=$(make --no-print-directory released-layouts REVISION=final RELEASED_BUILD=$build)
+  output=$(make --no-print-directory released-layouts REVISION=$revision RELEASED_BUILD=$build)
   status=$?
   echo "$output"
-  [ "$status" -ne 0 ] && [ "$(grep -c '^released-layouts: final FAILED against' <<< "$output")" -eq 2 ]
+  [ "$status" -ne 0 ] && [ "$(grep -c "^released-layouts: $revision FAILED against" <<< "$output")" -eq "$expected" ]
 }
 
 # Model, cases, the mutant proof and the base's function checks
@@ -278,7 +280,7 @@ final_group() {
   # Eco1's proof found its relation at 6 threads in 241 s and ran out of its budget at 4
   step equivalence-eco1 make equivalence REVISION=eco1 NUM_CORES=6
   step eco-start-fails eco_start_fails
-  step released-fails released_fails
+  step released-fails released_fails final
   wait
 }
 
@@ -302,6 +304,8 @@ compact_group() {
   step place-compact make place REVISION=compact NUM_CORES="$CORES"
   after_base early-compact early_check build/ci/early-compact $COMPACT --early build/revision-compact/place/idu.def
   step flow-compact make flow REVISION=compact NUM_CORES="$CORES"
+  step released-compact make released-layouts REVISION=compact
+  step released-compact-fails released_fails compact
   step reports-compact make check-reports REVISION=compact NUM_CORES="$CORES"
   step floorplan-compact make check-floorplan REVISION=compact
   step floorplan-compact-fails make check-floorplan-fails
