@@ -191,7 +191,7 @@ What was not checked
 
 Only the default draw of each revision was run. The testbench runs on the position-3
 mutant were made on the base RTL only. The survivors of other draws that the
-README lists (the L and X pair check in slot 0, and the M-port count for slot 2) were
+user guide lists (the L and X pair check in slot 0, and the M-port count for slot 2) were
 not run again. They depend on which classes predecode writes into the buffer, so the
 dispersal loop with free window entries cannot prove them.
 

@@ -99,7 +99,7 @@ tree and the rest in flops, clock gates and logic (the sign-off report of this r
 The macro share is an estimate: 4.17 mW a macro, of which the kit's typical-only
 Liberty gives 2.97 mW and the specification adds 1.2 mW. The static IR drop took the
 same 4.17 mW a macro from the power run, not the 1.2 mW alone. This split was added
-after the release, from the same report; release 1.1 gives it in the README.
+after the release, from the same report, and the user guide gives it (Further figures).
 
 Open items
 ----------
@@ -113,7 +113,7 @@ Open items
   own delay calculation. The model check allows pessimism up to 20 ps and reports it
   (``doc/integration.rst``).
 * Mutant survivors: the chip-enable mutant and two mutants of other draws are argued
-  unobservable, not proved (``README.rst``, Verification). The position-5 survivor is
+  unobservable, not proved (user guide, Verification). The position-5 survivor is
   proved (``mutant-proof.rst``).
 * The scan ports' chain ends stand up to 184 um from their pins. The plan exempts them
   from the port register bound, because they are timed in shift mode alone.

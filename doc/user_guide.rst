@@ -1,0 +1,343 @@
+User guide
+==========
+
+Levice-IDU is one flat block, ``idu``, built in five revisions from one RTL tree. Four
+revisions share one outline and one set of pins. In the base revision an A-type syllable
+goes only to I ports. In the final revision it takes a free M port when both I ports are
+taken, and its RTL is the base RTL with ``eco/final.patch`` applied to a copy. Eco1 is
+the final revision's routed layout with ECO 1, a change of metal alone on spare cells
+that both layouts carry. In eco1, ``CTRL`` bit 4 chooses between the base's and the
+final's rule and is 0 after every reset, and its RTL is ``eco/eco1.patch`` on the final
+RTL. Fast is the 1.15 GHz speed grade, the eco1 RTL with the timing changes of
+``eco/fast.patch`` (none at release 1.4) laid out again at 869 ps, with its power and
+area recovered since release 1.3 (``runs/power-recovery.rst``). Compact is the eco1 RTL
+at 1.05 GHz laid out again in an outline of its own, 185.76 x 92.88 um (17,253 um2
+against 19,745), with the same ports, pin edges and pin order
+(``runs/compact-trial.rst``).
+
+.. image:: ../runs/layout-compact.png
+   :alt: Routed compact part, 185.76 x 92.88 um
+
+The released layouts are held to base-layer hashes in ``released/``, so every rebuild
+must give the same layout. The hashes of the base, final and fast layouts are those of
+release 1.3, and the compact layout's was written from the clean build of the release
+1.4 run.
+
+The final drop was forecast at about 8% more logic, which gave the 57% placed
+utilization of the specification. It added 242 cells (0.5%), because the base crossbar
+already gives every port a leg from every lane, so an A-type syllable on an M port only
+changes the port assignment. The plan is corrected to the measured size, and nothing
+was added to reach the forecast.
+
+Building
+--------
+
+You build from a checkout with the tools that the README (Building and testing) lists.
+A command works on the base revision unless its row names more. Add ``REVISION=final``,
+``eco1``, ``fast`` or ``compact`` for another revision, and ``NUM_CORES=N`` to set the
+threads of the layout tools. A stage runs again only when the content of its inputs changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+   * - ``make synth``
+     - Netlist and cell counts by unit (``build/synth``)
+   * - ``make flow``
+     - Every stage to GDS and the hand-off views (``build/final``)
+   * - ``make <stage>``
+     - One stage and those before it that changed: floorplan, macros, pdn, pins,
+       place, cts, grt, route, final, and for eco1 the ECO stage ``eco``
+   * - ``make eco-plan``
+     - ECO 1's change file and the start's hash, generated from the final layout and
+       checked against the eco1 RTL
+   * - ``make eco-targets``, ``make eligibility-slack``
+     - ECO 1's own targets, and the slack where the change reads the loop
+   * - ``make signoff``
+     - The five revisions from synthesis to GDS (eco1 through its ECO stage), every
+       check of the sign-off command and the own checks of each, the outline
+       comparison, the released layouts against their hashes and the hand-off views,
+       with one verdict line for each revision. ``REVISION=base``, ``final``,
+       ``eco1``, ``fast`` or ``compact`` signs off one revision, and
+       ``SIGNOFF_RELEASE=1`` adds the release bars.
+   * - ``make released-layouts``, ``make release-hashes REVISION=<name>``
+     - The rebuilt base, final, fast and compact layouts against their base-layer
+       hashes in ``released/`` (the final's also against ECO 1's start), and the hash
+       of the named revision written again from its build
+   * - ``make fast-rtl-equiv``
+     - The fast RTL proved equal to the eco1 RTL, register for register
+   * - ``make work-list``, ``make bench-window``, ``make top-route``
+     - Failing endpoints of a stage by class, the full-window case of ``CTRL`` bit 4 on
+       the eco1 or fast RTL, and the chip-level route to the abstract's pins
+   * - ``make own-checks``
+     - Flow reports against ``signoff/pending``, floorplan, port register, spare and
+       scan targets, SLVT share, equivalence, four-state runs, scan shift and the clock
+       report, for eco1 its ECO targets, and for fast the delay-cell count
+   * - ``make handoff``
+     - The hand-off views of the five revisions in ``build/handoff/<revision>``,
+       checked
+   * - ``make same-outline``
+     - Outline, macros and pins of the final, eco1 and fast revisions against the base
+   * - ``make power-audit``, ``make power-report``, ``make delay-cells``
+     - Power by class, unit and threshold voltage from the sign-off power check with
+       every delay cell, gate and clock arrival, the flow's own power of a stage on the
+       workload's activity, and the delay cells with the endpoints that they pad
+   * - ``make port-slack``, ``make path-classes``, ``make routing-margin``
+     - Slack through the port registers, the worst paths of each class from a sign-off
+       run, and the routing margin in the bands
+   * - ``make ci``
+     - The test command (Testing)
+
+Testing
+-------
+
+CI runs the test command through ``.ci/run``::
+
+   make ci
+
+It runs the following:
+
+* the model's tests, and the sign-off command with ``--only
+  lock,design,bench,coverage,mutants`` on the base RTL and with design, bench and
+  coverage on the final, eco1 and fast RTL
+* the mutant proof and its failing counterpart, and the fast RTL's equivalence with the
+  eco1 RTL and its failing counterparts
+* the full-window case on eco1 and fast, and failing on the final RTL
+* the flow of base, final, fast and compact at full size through detailed routing to
+  GDS, and eco1's ECO stage on the final layout
+* their flow reports against ``signoff/pending``, and the floorplan check, port
+  registers and spares included, with its failing case for the compact part outside the
+  utilization window
+* the rebuilt base, final, fast and compact layouts against their hashes, and that
+  check failing on a final and on a compact layout with one cell moved
+* ``signoff run --early`` on each placed DEF (the ECO stage's DEF for eco1)
+* equivalence of each routed netlist with its RTL, ECO 1's own targets, and the start's
+  hash check failing on a moved cell
+* the chip-level route of the base, final, fast and compact abstracts and its failing
+  counterpart, and the SLVT check failing on one SLVT scan flop
+* the scan shift and the outline comparison
+
+``scripts/ci.sh`` runs the steps in six groups side by side (checks, the fast RTL's
+proofs, base, final with eco1, fast and compact). Each group has its own threads
+(``CI_CHECK_CORES``, ``CI_RTL_CORES``, ``CI_BASE_CORES``, ``CI_FINAL_CORES``,
+``CI_FAST_CORES``, ``CI_COMPACT_CORES``). Each step writes its log to
+``build/ci/steps``, and every listed step without a result counts as failed.
+
+At release 1.4 the script had 63 steps, and all of them passed in 36.8 minutes beside
+the release run's hand-off phase (``runs/release-1.4.rst``). Alone, an earlier
+arrangement of four groups took 46.7 minutes. The 30-minute aim is open. The compact
+layout's hash check and its failing case were added after release 1.4.
+
+Verification
+------------
+
+The reference model (``model/``) generates the test cases in ``tests/cases`` for the
+base, final and eco1 revisions, and the fast part runs eco1's. The testbench
+(``tb/idu_tb.sv``) compares every operation on every port in every cycle. Its twelve
+runs simulate in under a second in Verilator, and in about a minute with the build.
+
+The eco1 cases run the final revision's cases with bit 4 set ahead of the first bundle
+and the base rule with the bit at 0. They add 72 writes of the bit over windows and
+buffers full of A-type bundles at every offset from a group split, resets in
+mid-traffic with the bit set followed by an MII fill of A-type syllables, and the
+read-back of ``CTRL`` and ``ID``. Their workload gives 2.00 bundles a cycle with the bit
+at 0 and at 1. The testbench and the eco1 cases equal their locked copies.
+
+Beside them, ``tests/cases/eco1-window`` holds the full-window case. It makes eight
+writes of bit 4, four in each direction, each while one thread's window holds six
+A-type bundles behind held issue ports, and checks the first group after the write. It
+runs as the sign-off command's extra bench of eco1 and fast, because the bench already
+has its twelve runs, and as ``make bench-window``, which fails on the final RTL.
+
+The sign-off command's mutants are caught at 93% in its default draw of each revision
+(28 of 30, one more proved equivalent by the command) and at 100% in control logic (20
+of 20). Two mutants survive that draw in all four revisions. ``make mutant-proof``
+proves the first of them unobservable with the equivalence tool
+(``runs/mutant-proof.rst``), and ``make mutant-proof
+MUTANTS=dispersal-thread2-position3`` shows the proof failing on a mutant that the
+testbench catches. CI runs both. The survivors are these:
+
+* Thread 2's second-bundle check at window position 5 (``count > 1`` read as
+  ``count > 0``), proved. The proof synthesizes the window queues and dispersal control
+  twice, once with each version, and the equivalence tool shows that after a reset of
+  two cycles both give the same outputs in every cycle, with every other input free.
+  The versions differ only where a window start is 3, which no reset reaches. The same
+  mutant at position 3 is caught by the ``latency`` and ``random`` runs.
+* A macro's chip enable stuck at 1, argued, unproven. Writes already enable the macro,
+  so the stuck bit only adds reads. The read stage takes a bank's data only for a bank
+  read in the cycle before, except for the second bundle of a read of one, which is
+  never appended. The window takes stale data only while it is in reset, into entries
+  that are written again before they become valid. The proof above cannot show this,
+  because the two versions then hold different data in registers that are not in use.
+* A lane's L and X pair check in slot 0 (another draw), argued, unproven. An L syllable
+  never stands in slot 0 of any template, so the term is constant.
+* A lane's M-port count for slot 2 (another draw), argued, unproven. No template puts
+  an M syllable in slot 2.
+
+Further figures
+---------------
+
+These figures complete the README's table of targets and come from the same runs
+(Figures and their runs).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Specification
+     - Base
+     - Final
+     - Eco1
+     - Fast
+     - Compact
+   * - Synthesized cells
+     - about 80,000 forecast; corrected plan 45,000 and 45,400
+     - 45,114
+     - 45,356
+     - the final's cells (its RTL synthesizes to 45,317)
+     - 45,631 (synthesized at 869 ps)
+     - 45,317 (the eco1 RTL at 952 ps)
+   * - Spare cells
+     - about 12 a group on a grid of about 20 um and beside the eligibility logic
+     - 60 groups, 720 cells, every site within 24 um of each kind
+     - the same
+     - the same, 99 used
+     - the same, placed as in the final revision, none used
+     - 54 groups, 648 cells, every site within 23.1 um of each kind, none used
+
+The power splits as below in the base, with the final and eco1 within 0.5 mW of each
+part, and in the fast part at 1.15 GHz. The macro share is an estimate. It is the kit's
+typical Liberty, 2.97 mW a macro at 1.05 GHz, plus the 1.2 mW a macro that the
+specification adds, or 1.32 mW in the fast limits, because a macro's energy for each
+access stays the same at the faster clock. The IR drop takes the same figure a macro
+from each run, not the specification's share alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Base at TT
+     - Fast at TT
+   * - Macros (32 x 4.17 mW, and 32 x 4.56 mW for fast, estimate)
+     - 133.3 mW
+     - 145.8 mW
+   * - Clock tree
+     - 4.8 mW
+     - 5.2 mW
+   * - Flops and clock gates
+     - 10.4 mW
+     - 11.6 mW
+   * - Logic
+     - 12.8 mW
+     - 14.1 mW
+   * - Total
+     - 161.3 mW
+     - 176.8 mW
+
+Figures and their runs
+~~~~~~~~~~~~~~~~~~~~~~
+
+The release run of release 1.4, ``make signoff SIGNOFF_RELEASE=1`` in a clean checkout
+of commit 45698c4, gave SIGNOFF PASS for base, final, eco1 and compact, and the same
+figures as the recording runs below. The fast part gave its same figures and failed the
+release bars on the pending power goal alone (``runs/release-1.4.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Recording run
+     - Record
+   * - Base, final, eco1
+     - ``make signoff SIGNOFF_RECORD=1`` at commit bb85595, with the layouts rebuilt
+       unchanged against the base-layer hashes of release 1.3
+     - ``runs/signoff-1.1.rst``
+   * - Fast
+     - ``make signoff REVISION=fast SIGNOFF_RECORD=1`` at commit 515c84f, with the
+       figures marked "at release 1.2" from that release
+     - ``runs/power-recovery.rst``
+   * - Compact
+     - ``make signoff REVISION=compact SIGNOFF_RECORD=1`` at commit 5130ffd
+     - ``runs/compact-trial.rst``, ``runs/release-1.4.rst``
+
+Release 1.2 (commit a3edb40) signed off the fast part at 177.2 mW, before the power
+goal was set.
+
+Status
+------
+
+These items are closed:
+
+* Every unit is at full size in RTL, with ``LANES`` = 6, and the RTL is frozen with the
+  outline of 198.72 x 99.36 um (plan, RTL freeze).
+* The testbench passes every run on the RTL of the five revisions, with coverage in CI
+  and mutants in the sign-off of each.
+* The base, final, eco1 and fast revisions were routed, merged to GDS and signed off.
+  Every check of the sign-off command ran in both modes and gave SIGNOFF PASS for each
+  (for the fast part at release 1.2, before its power goal was set), and every own check
+  passed (``runs/signoff-1.1.rst``, ``runs/eco1.rst``, ``runs/signoff-1.2.rst``).
+* The fast part closes 869 ps with the eco1 RTL, which ``make fast-rtl-equiv`` proves
+  equal to its own RTL register for register (``runs/speed-grade-trial.rst``). Release
+  1.3 recovers its area to 8,534.4 um2, its hold delay cells to 1,587 and its SLVT cells
+  to 3,155, none sequential (``runs/power-audit.rst``, ``runs/power-recovery.rst``).
+  Its area, delay-cell and SLVT targets are met.
+* The base, final and fast layouts carry spare cells, placed by query, with their flops
+  on the chains (``runs/spare-cells.rst``).
+* ECO 1 is a metal-only change. Every cell of eco1 stands where the final revision
+  placed it, as the ECO stage's hash check of the start and the sign-off command's
+  frozen check show, and its layout is proved equal to the eco1 RTL.
+* The four revisions in the frozen outline have the same die, rows, macros and pins
+  (``make same-outline``), and the rebuilt base, final and fast layouts equal their
+  release 1.3 layouts by base-layer hash (``make released-layouts``, seen to fail on a
+  moved cell in CI).
+* The compact part is the eco1 RTL at 952 ps in 185.76 x 92.88 um (17,253 um2, goal at
+  most 17,300), routed with no overflow and no router DRC violation. It gave SIGNOFF PASS
+  with ``[frozen]`` holding its ports and pin order to the base's layout, and every own
+  check passed, its floorplan check with its own outline and a 59 to 63% window
+  (``runs/compact-trial.rst``).
+* The gap between the flow's and sign-off's hold (fast part: +5.3 against +3.3 ps) comes
+  from the extraction, and the compact part's 7 ps routed hold margin follows from it
+  (``runs/hold-correlation.rst``).
+* ``make handoff`` builds and checks the hand-off views of the five revisions,
+  including the abstract LEF against the routed DEF, a chip-level route to every pin of
+  the abstract and each mode's constraints against the netlist (integration notes,
+  Views).
+
+These items are open:
+
+* The fast part is not signed off (SIGNOFF OPEN). Its power at TT is 176.76 mW against
+  the goal of 175.6 mW after three attempts, which were chains stitched by clock leaf
+  with hold padded only where it misses, clock gates on quiet registers, and recovery by
+  down-sizing and LVT. The flops, logic and clock tree follow the workload at 1.15 GHz
+  (``signoff/pending``, ``runs/power-recovery.rst``).
+* ``eco/fast.patch`` is empty. The one timing change tried lost slack at global route,
+  and the clock gates tried at release 1.3 cost more repair power than they saved.
+* The kit has no layout of ``fakeram_32x46``, so the macros are empty cells in the GDS,
+  and the chip must merge their layout (integration notes, What was not checked).
+* The timing models ask for up to 14.7 ps more hold at some issue ready inputs than the
+  block needs, because the router's model writer takes one cell arc faster than its own
+  delay calculation. The model check allows this pessimism and reports it.
+* The mutants that the testbench cannot catch are listed under Verification.
+* The scan ports' chain ends stand up to 184 um from their pins. The plan exempts them,
+  because they are timed in shift mode alone.
+* The spare delay cells were not needed by ECO 1, so hold repair with them is untried.
+* The abstract's pin access was tried only with the router that built the block.
+* For the compact part, M6 over the bank rows and another macro arrangement were not
+  tried, because the M2 build routed. Its pins stand at new places, so the chip-level
+  routes to it change (integration notes, Compact part).
+* CI took 36.8 minutes beside the release run's hand-off phase and was not measured
+  alone in its taken arrangement, so the 30-minute aim is not shown to be met
+  (``runs/release-1.4.rst``).
+
+Run records
+-----------
+
+``runs/README.rst`` holds the table of runs, and a record of each run that decided
+something stands beside it. Among them are the spare cells (``spare-cells.rst``), ECO 1
+(``eco1.rst``), the speed grade (``speed-grade-trial.rst``, ``signoff-1.2.rst``,
+``layout-fast.png``), the power and area recovery of the fast part
+(``power-audit.rst``, ``power-recovery.rst``, ``layout-fast-1.3.png``), the compact part
+(``compact-trial.rst``, ``compact-congestion-first.png``, ``layout-compact.png``), the
+hold correlation of flow and sign-off (``hold-correlation.rst``) and the releases
+(``release-1.0.rst`` to ``release-1.4.rst``).
