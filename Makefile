@@ -729,6 +729,52 @@ power-report-bad:
 	  echo "power-bad: refused $$activity: $$reason"; \
 	done
 
+# Clock tree audit of a routed layout: the tree by level and part, every gate against
+# its flops, the repair buffers by path class and skew, the hold ends between the two
+# margins and the levers' estimates, on the power table of a sign-off folder.
+# TREE_AUDIT_POWER names the flow's power report of the same layout for the correlation.
+TREE_AUDIT_BUILD ?= $(BUILD)
+TREE_AUDIT_SIGNOFF ?= build/signoff/idu-$(REVISION)
+TREE_AUDIT_OUT ?= build/tree-audit/$(REVISION)
+TREE_AUDIT_POWER ?=
+TREE_AUDIT_RUN ?= the $(REVISION) layout of $(TREE_AUDIT_BUILD)
+TREE_AUDIT_TABLES ?= runs/$(REVISION)-tree-audit-tables.rst
+TREE_AUDIT_MARGINS := --margin-ps 4 --new-margin-ps 7
+
+# Read the routed database at one corner: $(1) corner, $(2) Liberty files
+tree_audit_session = env TREE_CORNER=$(1) TREE_LIBS="$(2)" TREE_DB=$(TREE_AUDIT_BUILD)/final/idu.odb \
+  TREE_SPEF=$(TREE_AUDIT_BUILD)/final/idu.spef TREE_SDC=$(FUNC_SDC) TREE_OUT=$(TREE_AUDIT_OUT) TREE_HOLD_LIST_PS=7 \
+  NUM_CORES=$(NUM_CORES) $(PNR) flow/tree_audit.tcl > $(TREE_AUDIT_OUT)/$(1).log 2>&1 \
+  || { grep -h -e '^tree-audit' -e 'rror' $(TREE_AUDIT_OUT)/$(1).log; exit 1; }; \
+  grep -h '^tree-audit' $(TREE_AUDIT_OUT)/$(1).log
+
+.PHONY: tree-audit tree-audit-fails
+tree-audit:
+	@mkdir -p $(TREE_AUDIT_OUT)
+	@$(call tree_audit_session,TT,$(TYPICAL_LIB_FILES))
+	@$(call tree_audit_session,SS,$(SLOW_LIB_FILES))
+	@$(call tree_audit_session,FF,$(FAST_LIB_FILES))
+	@python3 scripts/tree_audit.py --tables $(TREE_AUDIT_OUT) --power $(TREE_AUDIT_SIGNOFF)/power/instances.tsv \
+	  --activity $(TREE_AUDIT_SIGNOFF)/activity/activity.tcl --report $(TREE_AUDIT_SIGNOFF)/report.json \
+	  $(if $(TREE_AUDIT_POWER),--flow-power $(TREE_AUDIT_POWER)) $(TREE_AUDIT_MARGINS) --run "$(TREE_AUDIT_RUN)" \
+	  --out $(TREE_AUDIT_TABLES)
+
+# The audit failing on bad inputs: a net table with a short line, and a missing database
+TREE_AUDIT_FAILS_OUT := build/tree-audit/fails
+tree-audit-fails:
+	@rm -rf $(TREE_AUDIT_FAILS_OUT)
+	@mkdir -p $(TREE_AUDIT_FAILS_OUT)
+	@! python3 scripts/tree_audit.py --tables tests/audit/tree_unread --power tests/audit/missing.tsv \
+	  --activity tests/audit/missing.tcl --report tests/audit/missing.json --run "a bad input" \
+	  --out $(TREE_AUDIT_FAILS_OUT)/tables.rst | tee $(TREE_AUDIT_FAILS_OUT)/unread.log
+	@grep -q '^tree audit: FAIL, tests/audit/tree_unread/tree_nets.tsv line 3 is not read' $(TREE_AUDIT_FAILS_OUT)/unread.log
+	@! env TREE_CORNER=TT TREE_LIBS="$(TYPICAL_LIB_FILES)" TREE_DB=tests/audit/missing.odb \
+	  TREE_SPEF=$(TREE_AUDIT_BUILD)/final/idu.spef TREE_SDC=$(FUNC_SDC) TREE_OUT=$(TREE_AUDIT_FAILS_OUT) TREE_HOLD_LIST_PS=7 \
+	  NUM_CORES=1 $(PNR) flow/tree_audit.tcl > $(TREE_AUDIT_FAILS_OUT)/missing.log 2>&1
+	@grep -h '^tree-audit' $(TREE_AUDIT_FAILS_OUT)/missing.log
+	@grep -q '^tree-audit:TT: FAIL, missing tests/audit/missing.odb' $(TREE_AUDIT_FAILS_OUT)/missing.log
+	@echo "tree-audit-fails: the audit failed on each bad input"
+
 # Continuous integration: the README's test command
 .PHONY: ci
 ci:

@@ -231,6 +231,7 @@ checks_group() {
   step mutant-proof-fails mutant_proof_fails
   step function-base signoff_step build/ci/function-base --only lock,design,bench,coverage,mutants
   step power-audit-fails make power-audit-fails
+  step tree-audit-fails make tree-audit-fails REVISION=fast
 }
 
 # The fast RTL's proofs
