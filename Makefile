@@ -212,9 +212,12 @@ CHECK_FOLDERS := reports equivalence four-state scan-shift
 
 # Equivalence of that netlist with the RTL
 .PHONY: equivalence
+# Eco1's proof finds its relation at 6 threads and runs out of its budget at 4, so it
+# never gets fewer than 6
+EQUIVALENCE_CORES = $(if $(filter eco1,$(REVISION)),$(shell echo $$(( $(NUM_CORES) > 6 ? $(NUM_CORES) : 6 ))),$(NUM_CORES))
 equivalence: $(LAYOUT_NETLIST)
 	@DESIGN_FILE=$(DESIGN_FILE) RTL_FILES="$(RTL_FILES)" SYNTH_STAGES=$(BUILD)/synth/stages \
-	  EQUIV_THREADS=$(NUM_CORES) $(EQUIVALENCE) $(CHECK_NETLIST) $(BUILD)/equivalence
+	  EQUIV_THREADS=$(EQUIVALENCE_CORES) $(EQUIVALENCE) $(CHECK_NETLIST) $(BUILD)/equivalence
 
 # Four-state simulation of the RTL, or of a netlist when NETLIST is given
 .PHONY: four-state
@@ -350,42 +353,26 @@ start-layout:
 # final, eco1 and fast revisions in the same outline, and the compact part in its own),
 # the sign-off command and the own checks of each, the outline and pin comparison, the
 # released layouts against their hashes and the hand-off views of each, with one
-# verdict line for each revision. With REVISION=, that revision alone.
-# SIGNOFF_RECORD=1 writes the run's figures to runs/signoff.csv, and SIGNOFF_RELEASE=1
-# adds the sign-off command's release bars.
+# verdict line for each revision. scripts/signoff_all.sh runs the flows side by side and
+# then the sign-off runs in lanes beside the hand-off checks (RELEASE_* settings), and
+# writes each phase's time, processor use and peak memory to build/signoff/phases.tsv.
+# With REVISION=, that revision alone. SIGNOFF_RECORD=1 writes the run's figures to
+# runs/signoff.csv, SIGNOFF_RELEASE=1 adds the sign-off command's release bars, and
+# SIGNOFF_CORES= gives the sign-off command its thread count.
 SIGNOFF_OUT := build/signoff/idu-$(REVISION)
 SIGNOFF_DEFINES := $(if $(filter-out base,$(REVISION)),-D revision=$(REVISION) -D design=designs/idu-$(REVISION).json -D build=$(BUILD))
 SIGNOFF_CONFIG := $(if $(filter-out base,$(REVISION)),signoff/idu-$(REVISION).toml,signoff/idu.toml)
 REVISIONS := base final eco1 fast compact
 SIGNOFF_RECORD ?=
 SIGNOFF_RELEASE ?=
-SIGNOFF_FLAGS := $(if $(SIGNOFF_RECORD),--record) $(if $(SIGNOFF_RELEASE),--release)
+SIGNOFF_CORES ?=
+SIGNOFF_FLAGS := $(if $(SIGNOFF_RECORD),--record) $(if $(SIGNOFF_RELEASE),--release) $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES))
 
 .PHONY: signoff signoff-revision base-flow own-checks
 ifeq ($(SIGNOFF_BOTH),1)
 signoff:
-	@base=passed; final=passed; eco1=passed; fast=passed; compact=passed; outline=passed; \
-	for revision in $(REVISIONS); do \
-	  $(MAKE) --no-print-directory signoff-revision REVISION=$$revision NUM_CORES=$(NUM_CORES) || eval $$revision=FAILED; \
-	done; \
-	$(MAKE) --no-print-directory same-outline || outline=FAILED; \
-	for revision in $(RELEASED_REVISIONS); do \
-	  $(MAKE) --no-print-directory released-layouts REVISION=$$revision || eval $$revision=FAILED; \
-	done; \
-	for revision in $(REVISIONS); do \
-	  $(MAKE) --no-print-directory handoff REVISION=$$revision NUM_CORES=$(NUM_CORES) 2>&1 \
-	    | tee build/signoff/handoff-$$revision.log || eval $$revision=FAILED; \
-	done; \
-	for revision in $(REVISIONS); do \
-	  verdict=$$(tail -n 1 build/signoff/idu-$$revision.log 2> /dev/null || echo "no sign-off log"); \
-	  own=$$(grep -h '^own checks:' build/signoff/own-checks-$$revision.log 2> /dev/null | tail -n 1 || true); \
-	  views=$$(grep -h '^timing models: \(passed\|FAILED\)' build/signoff/handoff-$$revision.log 2> /dev/null | tail -n 1 || true); \
-	  shape="same outline and pins $$outline"; \
-	  [ $$revision != compact ] || shape="outline of its own, ports and pin order judged by the frozen check"; \
-	  echo "signoff: $$revision $${!revision}: $$verdict; $${own:-own checks: no log}; hand-off $${views:-views: no log}; $$shape"; \
-	done; \
-	[ $$base = passed ] && [ $$final = passed ] && [ $$eco1 = passed ] && [ $$fast = passed ] && [ $$compact = passed ] && \
-	  [ $$outline = passed ]
+	@SIGNOFF_RELEASE="$(SIGNOFF_RELEASE)" SIGNOFF_RECORD="$(SIGNOFF_RECORD)" RELEASED_REVISIONS="$(RELEASED_REVISIONS)" \
+	  scripts/signoff_all.sh
 else
 signoff: signoff-revision
 endif
@@ -486,12 +473,14 @@ released-layouts:
 	done; \
 	exit $$failed
 
-# Every revision in one outline with the same pins as the base
+# Every revision in one outline with the same pins as the base, or one with REVISION=
 .PHONY: same-outline
+SAME_OUTLINE_REVISIONS := $(if $(filter file,$(origin REVISION)),final eco1 fast,$(REVISION))
 same-outline:
-	python3 scripts/same_outline.py build/final/idu.def build/revision-final/final/idu.def
-	python3 scripts/same_outline.py build/final/idu.def build/revision-eco1/final/idu.def --revision eco1
-	python3 scripts/same_outline.py build/final/idu.def build/revision-fast/final/idu.def --revision fast
+	@for revision in $(SAME_OUTLINE_REVISIONS); do \
+	  echo "same-outline: $$revision against the base"; \
+	  python3 scripts/same_outline.py build/final/idu.def build/revision-$$revision/final/idu.def --revision $$revision || exit 1; \
+	done
 
 # Hand-off views of every revision, or of one with REVISION=, collected from the final
 # stage into handoff/<revision>/ beside the base's build folder and checked. BUILD may

@@ -22,6 +22,7 @@ LOGS=build/ci/steps
 rm -rf "$RESULTS" "$LOGS"
 mkdir -p "$RESULTS" "$LOGS"
 listing=0
+CI_START=$(date +%s)
 
 # Run one named step with its output in its own log, and record the result in the group's file
 step() {
@@ -34,12 +35,16 @@ step() {
   local start
   start=$(date +%s)
   echo "ci: $name: running"
-  if "$@" > "$LOGS/$name.log" 2>&1; then
-    echo "passed $name" >> "$RESULTS/$group"
-    echo "ci: $name: passed in $(( $(date +%s) - start )) s"
+  local result=passed
+  "$@" > "$LOGS/$name.log" 2>&1 || result=failed
+  local end
+  end=$(date +%s)
+  echo "$result $name" >> "$RESULTS/$group"
+  echo "$name $group $(( start - CI_START )) $(( end - CI_START )) $result" >> "$RESULTS/times.$group"
+  if [ "$result" = passed ]; then
+    echo "ci: $name: passed in $(( end - start )) s"
   else
-    echo "failed $name" >> "$RESULTS/$group"
-    echo "ci: $name: FAILED after $(( $(date +%s) - start )) s"
+    echo "ci: $name: FAILED after $(( end - start )) s"
   fi
 }
 
@@ -61,7 +66,7 @@ signoff_step() {
   tail -n 1 "$out.log" | grep -qE '^SIGNOFF (PASS|OPEN|PARTIAL)'
 }
 
-# Wait for the base's layout, the frozen start of the early checks, or for its group to end
+# Wait for the base's layout, which the outline checks compare against, or for its group to end
 wait_for_base() {
   [ "$listing" -eq 0 ] || return 0
   echo "ci: $group group: waiting for flow-base"
@@ -71,23 +76,14 @@ wait_for_base() {
 }
 
 # Run a step beside the group's next steps (an early check, which reads only the placed
-# layout, the frozen start and its revision's RTL copy, or a function check, which reads
-# only the RTL copy); the group waits for it at its end
+# layout and its revision's RTL copy, since an early run judges no frozen start, or a
+# function check, which reads only the RTL copy); the group waits for it at its end
 beside() {
   if [ "$listing" -eq 1 ]; then
     step "$@"
     return 0
   fi
   step "$@" &
-}
-
-# Run a step beside the group's next steps once the base's layout is there
-after_base() {
-  if [ "$listing" -eq 1 ]; then
-    step "$@"
-    return 0
-  fi
-  ( wait_for_base; step "$@" ) &
 }
 
 # Run an early check in one of EARLY_SLOTS slots, waiting for a free one
@@ -258,30 +254,48 @@ base_group() {
   wait
 }
 
-# Final, then eco1 on the final layout. The RTL copies are made first, and the function
-# checks read them beside the flow, which finds them unchanged (final-rtl).
-final_group() {
-  step final-rtl make final-rtl REVISION=final
-  step eco1-rtl make final-rtl REVISION=eco1
-  if [ "$listing" -eq 1 ]; then final_functions; else final_functions & fi
-  step place-final make place REVISION=final NUM_CORES="$CORES"
-  after_base early-final early_check build/ci/early-final $FINAL --early build/revision-final/place/idu.def
-  step flow-final make flow REVISION=final NUM_CORES="$CORES"
+# The final layout's checks, beside eco1's flow, which only reads that layout
+final_checks() {
   step released-final make released-layouts REVISION=final
   step reports-final make check-reports REVISION=final NUM_CORES="$CORES"
   step floorplan-final make check-floorplan REVISION=final
   step equivalence-final make equivalence REVISION=final NUM_CORES="$CORES"
   step top-route-final make top-route REVISION=final NUM_CORES="$CORES"
+  wait_for_base
+  step same-outline-final make same-outline REVISION=final
+}
 
-  step flow-eco1 make flow REVISION=eco1 NUM_CORES="$CORES"
-  after_base early-eco1 early_check build/ci/early-eco1 $ECO1 --early build/revision-eco1/eco/idu.def
+# Eco1's checks once its flow is done, its proof beside the others
+eco1_checks() {
+  beside equivalence-eco1 make equivalence REVISION=eco1 NUM_CORES=6
   step eco-targets make eco-targets
   step reports-eco1 make check-reports REVISION=eco1 NUM_CORES="$CORES"
   step floorplan-eco1 make check-floorplan REVISION=eco1
-  # Eco1's proof found its relation at 6 threads in 241 s and ran out of its budget at 4
-  step equivalence-eco1 make equivalence REVISION=eco1 NUM_CORES=6
+  step same-outline-eco1 make same-outline REVISION=eco1
   step eco-start-fails eco_start_fails
   step released-fails released_fails final
+}
+
+# Final, then eco1 on the final layout. The RTL copies are made first, and the function
+# checks and eco1's synthesis read them beside the final's flow, which finds them
+# unchanged (final-rtl). Eco1's early check starts once its change is made.
+final_group() {
+  step final-rtl make final-rtl REVISION=final
+  step eco1-rtl make final-rtl REVISION=eco1
+  if [ "$listing" -eq 1 ]; then final_functions; else final_functions & fi
+  beside synth-eco1 make synth REVISION=eco1
+  local synth_pid=${!:-}
+  step place-final make place REVISION=final NUM_CORES="$CORES"
+  beside early-final early_check build/ci/early-final $FINAL --early build/revision-final/place/idu.def
+  step flow-final make flow REVISION=final NUM_CORES="$CORES"
+  if [ "$listing" -eq 1 ]; then final_checks; else final_checks & fi
+
+  [ "$listing" -eq 1 ] || wait "$synth_pid"
+  step eco-eco1 make eco REVISION=eco1 NUM_CORES="$CORES"
+  beside early-eco1 early_check build/ci/early-eco1 $ECO1 --early build/revision-eco1/eco/idu.def
+  step flow-eco1 make flow REVISION=eco1 NUM_CORES="$CORES"
+  # Eco1's proof found its relation at 6 threads in 241 s and ran out of its budget at 4
+  eco1_checks
   wait
 }
 
@@ -290,20 +304,22 @@ fast_group() {
   step fast-rtl make final-rtl REVISION=fast
   if [ "$listing" -eq 1 ]; then fast_functions; else fast_functions & fi
   step place-fast make place REVISION=fast NUM_CORES="$CORES"
-  after_base early-fast early_check build/ci/early-fast $FAST --early build/revision-fast/place/idu.def
+  beside early-fast early_check build/ci/early-fast $FAST --early build/revision-fast/place/idu.def
   step flow-fast make flow REVISION=fast NUM_CORES="$CORES"
   step released-fast make released-layouts REVISION=fast
   step reports-fast make check-reports REVISION=fast NUM_CORES="$CORES"
   step floorplan-fast make check-floorplan REVISION=fast
   step equivalence-fast make equivalence REVISION=fast NUM_CORES="$CORES"
   step top-route-fast make top-route REVISION=fast NUM_CORES="$CORES"
+  wait_for_base
+  step same-outline-fast make same-outline REVISION=fast
   wait
 }
 
 # Compact part
 compact_group() {
   step place-compact make place REVISION=compact NUM_CORES="$CORES"
-  after_base early-compact early_check build/ci/early-compact $COMPACT --early build/revision-compact/place/idu.def
+  beside early-compact early_check build/ci/early-compact $COMPACT --early build/revision-compact/place/idu.def
   step flow-compact make flow REVISION=compact NUM_CORES="$CORES"
   step released-compact make released-layouts REVISION=compact
   step released-compact-fails released_fails compact
@@ -315,13 +331,8 @@ compact_group() {
   wait
 }
 
-# Every layout in the base's outline with its pins
-tail_group() {
-  step same-outline make same-outline
-}
-
 # List the steps first, so that a step that a crashed group never ran counts as failed
-GROUP_NAMES=(checks rtl base final fast compact tail)
+GROUP_NAMES=(checks rtl base final fast compact)
 broken=()
 for name in "${GROUP_NAMES[@]}"; do
   ( listing=1; CORES=0; "${name}_group" ) > "$RESULTS/$name.steps" || broken+=("$name-group")
@@ -340,9 +351,10 @@ launch checks "$CHECK_CORES"
 launch rtl "$RTL_CORES"
 wait
 
-group=tail
-CORES=$BASE_CORES
-tail_group
+# Show when each step ran, from the start of CI
+echo "ci: step times in s from the start (step, group, start, end, result)"
+sort -k3,3n "$RESULTS"/times.* 2> /dev/null | column -t
+echo "ci: all groups done at $(( $(date +%s) - CI_START )) s"
 
 # Show the output of every step
 for name in "${GROUP_NAMES[@]}"; do
