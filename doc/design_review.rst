@@ -469,3 +469,92 @@ carry the ids of that review.
        routes to the block change.
      - The compact abstract's check and its chip-level route in ``make handoff``, and the
        integration notes
+
+Release 1.5 review
+------------------
+
+The plan's section on the fast part's tree for power and the hand-off was reviewed before
+its work started, from the requirements, the rest of the plan, the power audit and
+recovery records, the hold correlation record, the release 1.4 record, the clock tree
+script and settings, the CI script and the fast part's sign-off configuration. Every case
+was worked out by reading, and none was run. The review also noted that the release
+run's length had not been explained by its phases, so each phase's time, processor use
+and memory are measured before anything runs side by side. Rows F1 to F5 carry the ids
+of that review, and H1 to H3 are the hand-off items.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The estimate counted 0.9 pF of sinks above the gates and put three quarters of
+       2.42 mW in wires and buffers. The 32 macro clock pins (0.80 pF) and the gates'
+       clock pins (0.17 pF) are there too, so wires and buffers carry 1.39 mW, part of it
+       the fixed macro branch, and halving them gives 0.6 to 0.7 mW against a 1.16 mW
+       gap. A 32-sink clustering of release 1.3 gave the same clock power.
+     - serious
+     - The estimate keeps the macros' branch apart and takes the tree below the gates as
+       the main lever. Builds go ahead only if the audit's estimated saving exceeds the
+       gap plus the repair and hold cost.
+     - The tree audit by level with the estimate of each lever and the decision, in
+       ``runs/fast-tree-audit.rst``: the levers give about 1.07 mW, so no tree is built
+   * - F2
+     - The fast part keeps 4 ps of routed hold margin, while sign-off reads hold up to
+       6.1 ps below the flow at ends with a long wire on the capture branch. A tree with
+       fewer levels makes such wires.
+     - serious
+     - A new fast layout keeps 7 ps of routed hold margin, and its delay cells are counted
+       in the estimate.
+     - The audit's count of ends between 4 and 7 ps at FF (5 ends, 0.001 mW). No build
+       was made, so no routed build's hold was recorded in the flow or at sign-off
+   * - F3
+     - Skew toward the worst setup ends (``u_crossbar.g_lane[*].d2_data``) delays their
+       capture clock by about 12 ps at FF for 20 ps at SS, against about 5 ps of hold at
+       sign-off, so the hold pad would sit on the long path as well.
+     - serious
+     - Skew is left out of the estimate and tried only where an end's short path has a
+       branch of its own, judged by sign-off's hold.
+     - Left out of the audit's estimate. Not tried, because no tree was built
+   * - F4
+     - The compact part runs the fast part's clock tree script and flow options and had no
+       released hash, and ``make release-hashes`` wrote every revision's hash at once.
+     - minor
+     - ``released/compact.layers`` is written first from the release 1.4 clean build,
+       checked in CI and ``make signoff``, and ``make release-hashes`` writes only the
+       revision that ``REVISION=`` names.
+     - CI steps ``released-compact`` and ``released-compact-fails`` (a compact layout
+       with one cell moved), and the release run's ``released-compact`` phase
+   * - F5
+     - The tree stage estimates every clock wire with one layer's figures, so a lever that
+       moves clock wires to layers of less capacitance cannot be judged there, and M6 in
+       the crossbar band is 95.7% used.
+     - minor
+     - The layer lever is judged at global route only and counted at no more than a tenth
+       of the clock wire's power.
+     - The audit's lever (e), 0.123 mW, a tenth of 1.233 mW. No global route was judged,
+       because no tree was built
+   * - H1
+     - The README was 21,900 characters with two layout pictures.
+     - minor
+     - A short README with the design in a paragraph, one picture, the targets table and a
+       status of a few lines. The rest moves to the user guide.
+     - ``wc -c README.rst``, recorded in the release 1.5 record
+   * - H2
+     - CI had not been timed alone in its taken arrangement, and took 36.8 minutes beside a
+       release run.
+     - serious
+     - CI is timed alone in a clean clone with an empty HOME, with per-step times, and cut
+       by cause where it runs over. The steps that the requirements put in CI stay.
+     - The CI record of release 1.5 (``runs/ci-1.5.rst``)
+   * - H3
+     - The release run took 268 minutes with one sign-off run at a time, so a run that
+       fails late cannot be repeated within a session.
+     - serious
+     - Each phase's time, processor use and peak memory are measured, and the phases that
+       leave cores idle run side by side as far as memory allows.
+     - The phase table of the release 1.5 run (``runs/release-1.5.rst``)

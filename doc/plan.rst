@@ -1275,3 +1275,91 @@ build routed. The taken build met every limit in the outline of 17,253 um2: the 
 sign-off of ``idu-compact`` at commit 5130ffd gave SIGNOFF PASS with setup +27.7 ps,
 hold +7.1 ps and 8,354.7 um2 of cells (``runs/signoff.csv``). The compact trial record gives
 each attempt's figures, and the release 1.4 record the release run.
+
+Release 1.5: the fast part's clock tree for power, and the hand-off
+-------------------------------------------------------------------
+
+The fast part is the one revision that is not signed off. Its power at TT on the
+four-thread workload is 176.76 mW against the goal of 175.6 mW, and of the 30.94 mW
+outside the macros the clock buffers take 5.05 mW. The register tree is still the stock
+tree builder with a buffer list (``BUFx4`` to ``BUFx16f``, a ``BUFx24`` root) and an 80 um
+buffer distance, which none of release 1.3's three attempts changed. This release decides
+from a measured audit whether a tree built for power can close the 1.16 mW gap, and
+closes the open hand-off items.
+
+Where the clock power goes
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Above the gates the sinks are the 1,754 ungated flops (0.86 pF), the 74 gates' clock
+pins (0.17 pF) and the 32 macro clock pins (0.80 pF), 1.83 pF or 1.03 mW at 0.7 V and
+1.15 GHz. The macros' branch is held to its lead window of at least 45 ps at FF and does
+not change. Below the gates the leaf buffers drive about 8,900 flops, but their nets
+toggle only as often as the gates let them.
+
+The audit (``make tree-audit REVISION=fast``) measures the release 1.3 layout by level,
+with the part above and beside the gates, the part below them and the macros' branch
+apart: buffers by size, fanout, wire by layer, switched capacitance and power. It places
+each gate against the centroid of its flops, sorts the repair buffers by path class and
+by the skew on their paths, and correlates the flow's power report with sign-off's
+figure once, so that builds can be judged in the flow.
+
+Levers
+~~~~~~
+
+Each lever is estimated from measured capacitance at TT on the workload:
+
+* the smallest buffers that keep the 60 ps clock slew limit, less the clock-pin energy
+  that slower edges cost the flops,
+* the fewest levels from the root, which removes buffers whose fanout is under 4,
+* each gate at the centroid of its flops, which shortens the gated wire and lengthens the
+  ungated one,
+* subtrees below the gates built for their own sinks, against a Steiner estimate of
+  their wire and a leaf fanout of about 21,
+* clock wires on the layers of least capacitance per um, judged at global route only,
+  because the tree stage estimates every clock wire with one layer's figures, and counted
+  at no more than a tenth of the clock wire's power.
+
+Skew toward the worst setup ends (``u_crossbar.g_lane[*].d2_data``) is not counted.
+Those ends have about 5 ps of hold at sign-off, so a later capture clock breaks hold and
+the hold pad then sits on the long path too. It is tried only where an end's short path
+has a branch of its own, and judged by sign-off's hold.
+
+Decision rule and hold margin
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A tree is built only if the estimated saving exceeds the 1.16 mW gap plus the repair and
+hold that the new tree costs. In release 1.3 gates that saved 0.32 mW cost 0.85 mW of
+repair, so the repair is not taken as free. A new fast layout keeps 7 ps of routed hold
+margin instead of 4 ps, because sign-off reads hold up to 6.1 ps below the flow at ends
+with a long wire on the capture branch, and a tree with fewer levels makes such wires.
+That margin is costed by the ends whose routed hold at FF lies between the two margins.
+
+If the rule allows, the tree's values go into a settings file that only ``REVISION=fast``
+reads, behind a switch that stays off until a build is taken. Each build is judged at the
+tree and at global route with the flow's power report on the workload, and only one that
+meets timing is routed and signed off. Every locked limit and goal of ``idu-fast`` stays,
+and the fast RTL stays the eco1 RTL with the empty ``eco/fast.patch``.
+
+If the rule does not allow, the audit is the fourth attempt, the power goal stays in
+``signoff/pending`` with its figure and cause, and the fast layout stays as released. The
+audit gave about 1.07 mW for the levers together, below the gap before any repair, so no
+tree was built (``runs/fast-tree-audit.rst``).
+
+Hand-off
+~~~~~~~~
+
+* ``released/compact.layers`` is written from the release 1.4 clean build before any flow
+  change lands, and checked in CI and ``make signoff`` like the other released layouts.
+  ``make release-hashes`` writes only the revision that ``REVISION=`` names.
+* The README is cut to under 8,000 characters with one picture, and the rest moves to the
+  user guide.
+* CI is timed alone in a clean clone with an empty HOME, with per-step times, and must stay
+  within 30 minutes. Where it runs over it is cut by cause: steps that wait for a slot or
+  another group, synthesis of the same RTL twice, and threads against cores. The steps that
+  the requirements put in CI stay.
+* A sign-off run spends its last 15 to 25 minutes in one single-threaded timing audit, so
+  the release run of release 1.4, one sign-off at a time, took 268 minutes with most cores
+  idle. ``make signoff`` builds the five layouts side by side, then signs them off in three
+  lanes, each revision once its layout is built and 20 GB is free, beside a lane for the
+  outline, hash and hand-off checks. Every phase's wall time, processor time and peak
+  memory are written to ``build/signoff/phases.tsv``.

@@ -10,7 +10,7 @@ cd "$(dirname "$0")/.."
 FLOW_CORES=${RELEASE_FLOW_CORES:-4}
 SIGNOFF_LANES=${RELEASE_SIGNOFF_LANES:-base compact|final fast|eco1}
 SIGNOFF_CORES=${RELEASE_SIGNOFF_CORES:-5}
-SIGNOFF_MEMORY_GB=${RELEASE_SIGNOFF_MEMORY_GB:-16}
+SIGNOFF_MEMORY_GB=${RELEASE_SIGNOFF_MEMORY_GB:-20}
 CHECK_CORES=${RELEASE_CHECK_CORES:-3}
 RELEASED_REVISIONS=${RELEASED_REVISIONS:-base final fast compact}
 REVISIONS="base final eco1 fast compact"
@@ -41,8 +41,8 @@ wait_for_flows() {
   done
 }
 
-# Wait until enough memory is free for one more sign-off run, which peaks at about
-# 15 GB with 7 threads
+# Wait until enough memory is free for one more sign-off run, which peaked at 16 GB
+# with 7 threads
 wait_for_memory() {
   while [ "$(free -g | awk '/^Mem/ { print $7 }')" -lt "$SIGNOFF_MEMORY_GB" ]; do sleep 30; done
 }
