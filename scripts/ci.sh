@@ -4,18 +4,19 @@
 set -u
 cd "$(dirname "$0")/.."
 
-# Threads of each group. The early checks run at most two at a time (EARLY_SLOTS), each
-# with three checks side by side, and the layout groups keep their threads busy only in
-# parts of the flow, so the machine's 15 cores stay loaded without the budgeted proofs
-# running out of time.
+# Threads of each group. The early checks run at most three at a time (EARLY_SLOTS),
+# each with three checks side by side, and spend most of their time in one
+# single-threaded audit. The layout groups keep their threads busy only in parts of the
+# flow, so the machine's 15 cores stay loaded without the budgeted proofs running out
+# of time. The fast part's flow is the longest, and the base's group ends first.
 CHECK_CORES=${CI_CHECK_CORES:-2}
 RTL_CORES=${CI_RTL_CORES:-2}
-BASE_CORES=${CI_BASE_CORES:-3}
+BASE_CORES=${CI_BASE_CORES:-2}
 FINAL_CORES=${CI_FINAL_CORES:-3}
-FAST_CORES=${CI_FAST_CORES:-3}
+FAST_CORES=${CI_FAST_CORES:-4}
 COMPACT_CORES=${CI_COMPACT_CORES:-3}
 EARLY_CORES=3
-EARLY_SLOTS=2
+EARLY_SLOTS=3
 
 RESULTS=build/ci/results
 LOGS=build/ci/steps
@@ -223,11 +224,12 @@ released_fails() {
 checks_group() {
   step model-test make model-test
   step cases-check make cases-check
+  beside function-base signoff_step build/ci/function-base --only lock,design,bench,coverage,mutants
   step mutant-proof make mutant-proof
   step mutant-proof-fails mutant_proof_fails
-  step function-base signoff_step build/ci/function-base --only lock,design,bench,coverage,mutants
   step power-audit-fails make power-audit-fails
   step tree-audit-fails make tree-audit-fails REVISION=fast
+  wait
 }
 
 # The fast RTL's proofs
