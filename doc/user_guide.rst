@@ -58,9 +58,12 @@ threads of the layout tools. A stage runs again only when the content of its inp
      - The five revisions from synthesis to GDS (eco1 through its ECO stage), every
        check of the sign-off command and the own checks of each, the outline
        comparison, the released layouts against their hashes and the hand-off views,
-       with one verdict line for each revision. ``REVISION=base``, ``final``,
-       ``eco1``, ``fast`` or ``compact`` signs off one revision, and
-       ``SIGNOFF_RELEASE=1`` adds the release bars.
+       with one verdict line for each revision. The five flows run side by side, then
+       the sign-off runs in three lanes beside a lane of outline, hash and hand-off
+       checks, and ``build/signoff/phases.tsv`` gives each phase's wall time,
+       processor time and peak memory. ``REVISION=base``, ``final``, ``eco1``,
+       ``fast`` or ``compact`` signs off one revision, ``SIGNOFF_RELEASE=1`` adds the
+       release bars and ``SIGNOFF_CORES=N`` sets the sign-off command's threads.
    * - ``make released-layouts``, ``make release-hashes REVISION=<name>``
      - The rebuilt base, final, fast and compact layouts against their base-layer
        hashes in ``released/`` (the final's also against ECO 1's start), and the hash
@@ -78,11 +81,17 @@ threads of the layout tools. A stage runs again only when the content of its inp
      - The hand-off views of the five revisions in ``build/handoff/<revision>``,
        checked
    * - ``make same-outline``
-     - Outline, macros and pins of the final, eco1 and fast revisions against the base
+     - Outline, macros and pins of the final, eco1 and fast revisions against the base,
+       or of the one that ``REVISION=`` names
    * - ``make power-audit``, ``make power-report``, ``make delay-cells``
      - Power by class, unit and threshold voltage from the sign-off power check with
        every delay cell, gate and clock arrival, the flow's own power of a stage on the
        workload's activity, and the delay cells with the endpoints that they pad
+   * - ``make tree-audit REVISION=fast``
+     - The clock tree of a routed layout by level and part, the gates against their
+       flops, the repair buffers by class and skew, and the estimate of each lever for
+       power (``TREE_AUDIT_BUILD``, ``TREE_AUDIT_SIGNOFF`` and ``TREE_AUDIT_POWER`` name
+       the layout, its sign-off folder and the flow's power report)
    * - ``make port-slack``, ``make path-classes``, ``make routing-margin``
      - Slack through the port registers, the worst paths of each class from a sign-off
        run, and the routing margin in the bands
@@ -101,8 +110,8 @@ It runs the following:
 * the model's tests, and the sign-off command with ``--only
   lock,design,bench,coverage,mutants`` on the base RTL and with design, bench and
   coverage on the final, eco1 and fast RTL
-* the mutant proof and its failing counterpart, and the fast RTL's equivalence with the
-  eco1 RTL and its failing counterparts
+* the mutant proof and its failing counterpart, the power and tree audits' failing
+  cases, and the fast RTL's equivalence with the eco1 RTL and its failing counterparts
 * the full-window case on eco1 and fast, and failing on the final RTL
 * the flow of base, final, fast and compact at full size through detailed routing to
   GDS, and eco1's ECO stage on the final layout
@@ -121,13 +130,15 @@ It runs the following:
 ``scripts/ci.sh`` runs the steps in six groups side by side (checks, the fast RTL's
 proofs, base, final with eco1, fast and compact). Each group has its own threads
 (``CI_CHECK_CORES``, ``CI_RTL_CORES``, ``CI_BASE_CORES``, ``CI_FINAL_CORES``,
-``CI_FAST_CORES``, ``CI_COMPACT_CORES``). Each step writes its log to
-``build/ci/steps``, and every listed step without a result counts as failed.
+``CI_FAST_CORES``, ``CI_COMPACT_CORES``), and the early checks share three slots of 3
+threads, each starting as soon as its revision is placed (eco1's after its ECO stage).
+Each step writes its log to ``build/ci/steps``, every listed step without a result
+counts as failed, and the end of the log gives each step's start and end in seconds from
+the start of CI.
 
-At release 1.4 the script had 63 steps, and all of them passed in 36.8 minutes beside
-the release run's hand-off phase (``runs/release-1.4.rst``). Alone, an earlier
-arrangement of four groups took 46.7 minutes. The 30-minute aim is open. The compact
-layout's hash check and its failing case were added after release 1.4.
+At release 1.5 the script has 70 steps, and all of them passed in 25.4 minutes (1,522 s)
+alone in a clean clone with an empty home folder (``runs/ci-1.5.rst``). At release 1.4,
+63 steps had taken 36.8 minutes beside a release run.
 
 Verification
 ------------
@@ -238,10 +249,11 @@ from each run, not the specification's share alone.
 Figures and their runs
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The release run of release 1.4, ``make signoff SIGNOFF_RELEASE=1`` in a clean checkout
-of commit 45698c4, gave SIGNOFF PASS for base, final, eco1 and compact, and the same
+The release run of release 1.5, ``make signoff SIGNOFF_RELEASE=1`` in a clean checkout
+of commit 1e1de45, gave SIGNOFF PASS for base, final, eco1 and compact, and the same
 figures as the recording runs below. The fast part gave its same figures and failed the
-release bars on the pending power goal alone (``runs/release-1.4.rst``).
+release bars on the pending power goal alone (``runs/release-1.5.rst``). Release 1.4's
+run of commit 45698c4 gave the same (``runs/release-1.4.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -289,8 +301,8 @@ These items are closed:
   frozen check show, and its layout is proved equal to the eco1 RTL.
 * The four revisions in the frozen outline have the same die, rows, macros and pins
   (``make same-outline``), and the rebuilt base, final and fast layouts equal their
-  release 1.3 layouts by base-layer hash (``make released-layouts``, seen to fail on a
-  moved cell in CI).
+  release 1.3 layouts and the compact layout its release 1.4 layout by base-layer hash
+  (``make released-layouts``, seen to fail on a moved final and compact cell in CI).
 * The compact part is the eco1 RTL at 952 ps in 185.76 x 92.88 um (17,253 um2, goal at
   most 17,300), routed with no overflow and no router DRC violation. It gave SIGNOFF PASS
   with ``[frozen]`` holding its ports and pin order to the base's layout, and every own
@@ -299,6 +311,8 @@ These items are closed:
 * The gap between the flow's and sign-off's hold (fast part: +5.3 against +3.3 ps) comes
   from the extraction, and the compact part's 7 ps routed hold margin follows from it
   (``runs/hold-correlation.rst``).
+* CI runs alone in 25.4 minutes, within its 30-minute aim, with every step that the
+  requirements put in it (``runs/ci-1.5.rst``).
 * ``make handoff`` builds and checks the hand-off views of the five revisions,
   including the abstract LEF against the routed DEF, a chip-level route to every pin of
   the abstract and each mode's constraints against the netlist (integration notes,
@@ -307,10 +321,12 @@ These items are closed:
 These items are open:
 
 * The fast part is not signed off (SIGNOFF OPEN). Its power at TT is 176.76 mW against
-  the goal of 175.6 mW after three attempts, which were chains stitched by clock leaf
-  with hold padded only where it misses, clock gates on quiet registers, and recovery by
-  down-sizing and LVT. The flops, logic and clock tree follow the workload at 1.15 GHz
-  (``signoff/pending``, ``runs/power-recovery.rst``).
+  the goal of 175.6 mW after four attempts, which were chains stitched by clock leaf
+  with hold padded only where it misses, clock gates on quiet registers, recovery by
+  down-sizing and LVT, and a clock tree audit by level whose levers give about 1.07 mW
+  against the 1.16 mW gap before any repair, so that no tree was built. The flops, logic
+  and clock tree follow the workload at 1.15 GHz (``signoff/pending``,
+  ``runs/power-recovery.rst``, ``runs/fast-tree-audit.rst``).
 * ``eco/fast.patch`` is empty. The one timing change tried lost slack at global route,
   and the clock gates tried at release 1.3 cost more repair power than they saved.
 * The kit has no layout of ``fakeram_32x46``, so the macros are empty cells in the GDS,
@@ -326,9 +342,8 @@ These items are open:
 * For the compact part, M6 over the bank rows and another macro arrangement were not
   tried, because the M2 build routed. Its pins stand at new places, so the chip-level
   routes to it change (integration notes, Compact part).
-* CI took 36.8 minutes beside the release run's hand-off phase and was not measured
-  alone in its taken arrangement, so the 30-minute aim is not shown to be met
-  (``runs/release-1.4.rst``).
+* The release run takes 142 minutes with the sign-off runs in fixed lanes. Starting each
+  run on free memory and load alone was not tried (``runs/release-1.5.rst``).
 
 Run records
 -----------
@@ -337,7 +352,9 @@ Run records
 something stands beside it. Among them are the spare cells (``spare-cells.rst``), ECO 1
 (``eco1.rst``), the speed grade (``speed-grade-trial.rst``, ``signoff-1.2.rst``,
 ``layout-fast.png``), the power and area recovery of the fast part
-(``power-audit.rst``, ``power-recovery.rst``, ``layout-fast-1.3.png``), the compact part
+(``power-audit.rst``, ``power-recovery.rst``, ``layout-fast-1.3.png``), the fast part's
+clock tree audit (``fast-tree-audit.rst`` with its generated tables in
+``fast-tree-audit-tables.rst``), the compact part
 (``compact-trial.rst``, ``compact-congestion-first.png``, ``layout-compact.png``), the
-hold correlation of flow and sign-off (``hold-correlation.rst``) and the releases
-(``release-1.0.rst`` to ``release-1.4.rst``).
+hold correlation of flow and sign-off (``hold-correlation.rst``), the CI timing
+(``ci-1.5.rst``) and the releases (``release-1.0.rst`` to ``release-1.5.rst``).

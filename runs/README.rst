@@ -582,8 +582,78 @@ decided something stands beside this table.
      - 0
      - 8,354.7 routed cells
      - ``release-1.4.rst``
+   * - 45698c4, clean clone
+     - fast
+     - tree audit of the routed layout, no build (levers about 1.07 mW against the 1.16 mW gap)
+     - +6.4
+     - 0
+     - +3.3
+     - 0
+     - 0
+     - 8,534.4 routed cells
+     - ``fast-tree-audit.rst``
+   * - 45698c4, clean clone
+     - fast
+     - sign-off alone at 7 threads, metered (3,017 s, 16.0 GB)
+     - +6.4
+     - 0
+     - +3.3
+     - 0
+     - 0
+     - 8,534.4 routed cells
+     - ``release-1.5.rst``
+   * - 1e1de45, clean clone
+     - base
+     - release sign-off, SIGNOFF PASS
+     - +53.7
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 8,699.1 routed cells
+     - ``release-1.5.rst``
+   * - 1e1de45, clean clone
+     - final
+     - release sign-off, SIGNOFF PASS
+     - +26.8
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 8,761.2 routed cells
+     - ``release-1.5.rst``
+   * - 1e1de45, clean clone
+     - eco1
+     - release sign-off, SIGNOFF PASS
+     - +28.4
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - the final's
+     - ``release-1.5.rst``
+   * - 1e1de45, clean clone
+     - fast
+     - release sign-off, SIGNOFF FAIL on the pending power goal
+     - +6.4
+     - 0
+     - +3.3
+     - 0
+     - 0
+     - 8,534.4 routed cells
+     - ``release-1.5.rst``
+   * - 1e1de45, clean clone
+     - compact
+     - release sign-off, SIGNOFF PASS
+     - +27.7
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 8,354.7 routed cells
+     - ``release-1.5.rst``
 
-The area column is taken at placement, except in the rows of releases 1.3 and 1.4 and the
+The area column is taken at placement, except in the rows of releases 1.3 to 1.5, the tree audit and the
 compact part's sign-off, which give the routed standard-cell area of the sign-off command. Slack is at 869 ps for the fast revision. The clock tree, hold buffers and repair raise
 the routed base to 10,863 um2 (57% of the core) at commit 7357e7f. Slack in the
 sign-off rows is the sign-off command's, and the flow's routed figures for commit
