@@ -131,6 +131,82 @@ undefined bits are tied to 0 on both sides.
      - 83 s
      - 2 min 41 s
 
+Two searches side by side
+-------------------------
+
+The check proves the survivor by searching for a relation between the two netlists'
+registers, and that search does not take the same path in every run: with 4 threads
+the base revision's proof passed in one CI run and ended without an answer in the
+next, on the same netlists. The runs on record, on the netlists of the current RTL
+and patches (eqcheck 0.14.0 in ``tools/README.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Threads
+     - Runs
+     - Result
+   * - base
+     - 4
+     - 7 (five CI runs, one of them the landing check's, one run alone, one keeping its
+       certificate)
+     - 4 passed in 173 to 258 s; 3 ended without an answer after 622 to 811 s, each
+       with "the search for a relation used up its share" and a difference under a
+       pairing that the names do not give (``advance_count[5]``)
+   * - base
+     - 8
+     - 1
+     - no answer after 768 s, the same reason
+   * - base
+     - 1
+     - 5 (two, then three side by side)
+     - 5 passed in 228 to 276 s
+   * - final
+     - 4
+     - 5 (CI runs)
+     - 5 passed in 175 to 264 s
+   * - final
+     - 1
+     - 2
+     - 2 passed in 175 and 184 s
+   * - eco1
+     - 4
+     - 5 (CI runs)
+     - 5 passed in 133 to 222 s
+   * - eco1
+     - 1
+     - 2
+     - 2 passed in 639 and 640 s
+
+No thread count is best for all three revisions, so each proof now runs two searches
+side by side, one with 1 thread and one with 4. The first search that answers with a
+pass or a difference decides, and the other is stopped. A pass is the checker's
+accepted certificate either way; if both end without an answer the proof fails, as
+before. The three revisions now run side by side too.
+
+The first run of the new target (``make mutant-proof``, with the failing case below
+beside it for its first 37 s and nothing else running): base passed by the 1-thread
+search in 314 s, final by the 1-thread search in 298 s, eco1 by the 4-thread search in
+344 s, and the whole target took 6 min 13 s (about 11 min with one 4-thread proof after
+another), with 38.5 minutes of processor time. The failing case took 37 s: each
+revision's first difference came from the 1-thread search in 8 s (``advance_start[4]``
+in base, ``advance_count[4]`` in final and eco1); in eco1 the 4-thread search found its
+own difference in the same second. The lines of one proof::
+
+   mutant-proof: eco1 dispersal-thread2-position5: thread 2, position 5: count > 1 read as count > 0
+   mutant-proof:   free inputs of this revision: a_on_m_enable
+   mutant-proof:   netlists of 24682 and 24687 cells in 29 s, in .../eco1/dispersal-thread2-position5
+   mutant-proof:   proving equivalence from 2 reset cycles, budget 1200 s, searches with 1 and 4 threads side by side
+   mutant-proof:   search with 1 thread stopped after 344 s, once the other had answered
+   mutant-proof:   search with 4 threads: EQUAL from reset on in 344 s, log in .../eco1/dispersal-thread2-position5/equivalence-t4.log
+   mutant-proof:   EQUAL from reset on in 344 s, log in .../eco1/dispersal-thread2-position5/equivalence-t4.log
+   mutant-proof:   PROVED
+
+Seven runs of one thread count are few: that the 1-thread search always passes the
+base revision, or that the 4-thread one always passes eco1, is measured, not shown. A
+proof fails only if both searches miss.
+
 A mutant that a port can show
 -----------------------------
 

@@ -2,6 +2,7 @@
 # Mutant equivalence proofs
 
 import argparse
+import concurrent.futures
 import json
 import os
 import re
@@ -23,6 +24,15 @@ EQUIVALENCE = os.path.join(ROOT, "tools", "mutant_equiv.sh")
 # The shortest reset at the pin keeps every unit in reset for two cycles
 CLOCK = "clk"
 RESET_CYCLES = 2
+
+# The survivor's proof searches for a relation between the two netlists' registers,
+# and how long that takes depends on the thread count. In the base revision the
+# search with 4 or 8 threads ended without an answer in 4 of 8 runs (its share of
+# the budget ran out at 620 to 810 s), while with one thread it passed in 5 of 5
+# (228 to 276 s); in eco1 one thread took 640 s, and 4 threads 133 to 222 s.
+# runs/mutant-proof.rst has the runs. Each proof runs a search with one thread and
+# one with four side by side.
+SEARCHES = [1, 4]
 
 
 class ProofError(Exception):
@@ -128,6 +138,8 @@ def build_side(side, flag, scope, files, defines, library, folder, limit):
 # Proof
 
 def prove(mutant, revision, out, library, limit, threads):
+    """Prove one mutant of one revision; return whether it was proved and the lines to print."""
+    lines = []
     table = load_table()
     scope = table["scopes"][mutant["scope"]]
     folder = os.path.join(out, revision, mutant["name"])
@@ -139,48 +151,105 @@ def prove(mutant, revision, out, library, limit, threads):
     harness = os.path.join(ROOT, scope["harness"])
     files = [os.path.join(rtl, name) for name in scope["rtl"]] + [harness]
     defines = optional_defines(scope, rtl)
-    print("mutant-proof: %s %s: %s" % (revision, mutant["name"], mutant["change"]), flush=True)
+    lines.append("mutant-proof: %s %s: %s" % (revision, mutant["name"], mutant["change"]))
     if defines:
-        print("mutant-proof:   free inputs of this revision: %s" % ", ".join(name.lower() for name in defines), flush=True)
+        lines.append("mutant-proof:   free inputs of this revision: %s" % ", ".join(name.lower() for name in defines))
 
     # Build both sides
     start = time.time()
     original, original_cells = build_side("original", 0, mutant["scope"], files, defines, library, folder, limit)
     mutated, mutant_cells = build_side("mutant", 1, mutant["scope"], files + [mutated_source], defines, library, folder, limit)
-    print("mutant-proof:   netlists of %d and %d cells in %.0f s, in %s" % (original_cells, mutant_cells, time.time() - start,
-                                                                        folder), flush=True)
+    lines.append("mutant-proof:   netlists of %d and %d cells in %.0f s, in %s" % (original_cells, mutant_cells,
+                                                                                time.time() - start, folder))
 
-    # Prove the outputs equal from the end of the reset, both resets active low
-    environment = dict(os.environ,
-                       EQUIV_TOP=mutant["scope"],
-                       EQUIV_CLOCK=CLOCK,
-                       EQUIV_RESETS=" ".join("%s=0" % name for name in scope["resets"]),
-                       EQUIV_RESET_CYCLES=str(RESET_CYCLES),
-                       EQUIV_LIB_FILES=library,
-                       EQUIV_BUDGET_S=str(limit),
-                       EQUIV_THREADS=str(threads))
-    print("mutant-proof:   proving equivalence from %d reset cycles, budget %d s, %d threads" % (RESET_CYCLES, limit, threads),
-          flush=True)
-    log = os.path.join(folder, "equivalence.log")
+    # Prove the outputs equal from the end of the reset, both resets active low, by
+    # two searches side by side with different thread counts: the first pass or the
+    # first difference decides and the other search is stopped; only a pass counts
+    common = dict(os.environ,
+                  EQUIV_TOP=mutant["scope"],
+                  EQUIV_CLOCK=CLOCK,
+                  EQUIV_RESETS=" ".join("%s=0" % name for name in scope["resets"]),
+                  EQUIV_RESET_CYCLES=str(RESET_CYCLES),
+                  EQUIV_LIB_FILES=library,
+                  EQUIV_BUDGET_S=str(limit))
+    lines.append("mutant-proof:   proving equivalence from %d reset cycles, budget %d s, searches with %s threads side by side"
+                 % (RESET_CYCLES, limit, " and ".join(str(count) for count in threads)))
+    searches = []
     start = time.time()
-    status = run([EQUIVALENCE, original, mutated, os.path.join(folder, "equivalence")], log, folder, limit + 300, environment)
+    for count in threads:
+        work = os.path.join(folder, "equivalence-t%d" % count)
+        log = os.path.join(folder, "equivalence-t%d.log" % count)
+        handle = open(log, "w")
+        process = subprocess.Popen([EQUIVALENCE, original, mutated, work], cwd=folder, stdout=handle,
+                                   stderr=subprocess.STDOUT, env=dict(common, EQUIV_THREADS=str(count)),
+                                   start_new_session=True)
+        searches.append({"threads": count, "log": log, "handle": handle, "process": process, "status": "running"})
+    decided = None
+    while decided is None and any(search["status"] == "running" for search in searches):
+        time.sleep(2)
+        for search in searches:
+            if search["status"] != "running":
+                continue
+            code = search["process"].poll()
+            if code is None and time.time() - start > limit + 300:
+                os.killpg(search["process"].pid, signal.SIGKILL)
+                search["process"].wait()
+                code = None
+                search["status"] = "time-out"
+            elif code is None:
+                continue
+            else:
+                search["status"] = code
+            search["seconds"] = time.time() - start
+            if code in (0, 1) and decided is None:
+                decided = search
+    for search in searches:
+        if search["status"] == "running":
+            os.killpg(search["process"].pid, signal.SIGKILL)
+            search["process"].wait()
+            search["status"] = "stopped"
+            search["seconds"] = time.time() - start
+        search["handle"].close()
+
+    for search in searches:
+        with open(search["log"]) as handle:
+            text = handle.read()
+        search["text"] = text
+        label = "search with %d thread%s" % (search["threads"], "" if search["threads"] == 1 else "s")
+        if search["status"] == "stopped":
+            lines.append("mutant-proof:   %s stopped after %.0f s, once the other had answered" % (label, search["seconds"]))
+            continue
+        for line in text.splitlines():
+            if line.startswith("equivalence:"):
+                lines.append("  " + line)
+        if search["status"] == 0:
+            lines.append("mutant-proof:   %s: EQUAL from reset on in %.0f s, log in %s" % (label, search["seconds"], search["log"]))
+        elif search["status"] == 1:
+            lines.append("mutant-proof:   %s: a difference in %.0f s" % (label, search["seconds"]))
+        else:
+            lines.append("mutant-proof:   %s: NO ANSWER in %.0f s (%s), log in %s"
+                         % (label, search["seconds"], "time-out" if search["status"] == "time-out"
+                            else "exit %d" % search["status"], search["log"]))
+
     seconds = time.time() - start
-    with open(log) as handle:
-        text = handle.read()
-    for line in text.splitlines():
-        if line.startswith("equivalence:"):
-            print("  " + line)
-    if status == 0:
-        print("mutant-proof:   EQUAL from reset on in %.0f s, log in %s" % (seconds, log))
-    elif status == 1:
-        first = re.search(r"first at (.+) \(\d+ s\)$", text, re.M)
-        print("mutant-proof:   DIFFERS from reset on in %.0f s, first at %s, log in %s"
-              % (seconds, first.group(1) if first else "an unnamed point", log))
+    if decided is not None and decided["status"] == 0:
+        lines.append("mutant-proof:   EQUAL from reset on in %.0f s, log in %s" % (decided["seconds"], decided["log"]))
+    elif decided is not None:
+        first = re.search(r"first at (.+) \(\d+ s\)$", decided["text"], re.M)
+        lines.append("mutant-proof:   DIFFERS from reset on in %.0f s, first at %s, log in %s"
+                     % (decided["seconds"], first.group(1) if first else "an unnamed point", decided["log"]))
     else:
-        print("mutant-proof:   NO ANSWER in %.0f s (%s), log in %s"
-              % (seconds, "time-out" if status is None else "exit %d" % status, log))
-    print("mutant-proof:   %s" % ("PROVED" if status == 0 else "NOT PROVED"), flush=True)
-    return status == 0
+        lines.append("mutant-proof:   NO ANSWER in %.0f s from any search" % seconds)
+    proved = decided is not None and decided["status"] == 0
+    lines.append("mutant-proof:   %s" % ("PROVED" if proved else "NOT PROVED"))
+    return proved, lines
+
+
+def prove_guarded(mutant, revision, out, library, limit, threads):
+    try:
+        return prove(mutant, revision, out, library, limit, threads)
+    except ProofError as error:
+        return False, ["mutant-proof: %s %s" % (revision, mutant["name"]), "mutant-proof:   ERROR %s" % error]
 
 
 def load_table():
@@ -200,7 +269,9 @@ def main():
     parser.add_argument("--mutant", action="append", help="a mutant of tests/formal/mutants.json (default: every survivor)")
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "mutant-proof"))
     parser.add_argument("--limit", type=int, default=1200, help="wall-clock seconds for each proof")
-    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--threads", type=int, action="append",
+                        help="threads of one search; each proof runs one search per count given (default 1 and 4, see SEARCHES)")
+    parser.add_argument("--jobs", type=int, default=3, help="proofs side by side")
     parser.add_argument("--liberty", default=clock_gate_library(),
                         help="Liberty of the clock gate (default: the sequential file of SLOW_LIB_FILES)")
     arguments = parser.parse_args()
@@ -223,15 +294,17 @@ def main():
         print("mutant-proof: FAILED: %s not on PATH" % ", ".join(missing))
         return 1
 
+    # Each proof runs on its own, the proofs side by side; their lines are printed
+    # whole, in the order of the revisions
     failed = []
-    for revision in revisions:
-        for mutant in chosen:
-            try:
-                proved = prove(mutant, revision, os.path.abspath(arguments.out), arguments.liberty, arguments.limit,
-                               arguments.threads)
-            except ProofError as error:
-                print("mutant-proof:   ERROR %s" % error)
-                proved = False
+    work = [(revision, mutant) for revision in revisions for mutant in chosen]
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, arguments.jobs)) as pool:
+        futures = [pool.submit(prove_guarded, mutant, revision, os.path.abspath(arguments.out), arguments.liberty,
+                               arguments.limit, arguments.threads or SEARCHES)
+                   for revision, mutant in work]
+        for (revision, mutant), future in zip(work, futures):
+            proved, lines = future.result()
+            print("\n".join(lines), flush=True)
             if not proved:
                 failed.append("%s %s" % (revision, mutant["name"]))
     if failed:
