@@ -324,11 +324,13 @@ model-test:
 	python3 -m unittest discover -s model -p 'test_*.py'
 
 # Proofs that mutants of tests/formal/mutants.json change no output from reset on,
-# in base, final and eco1 (the fast RTL is proved equal to eco1's): every survivor, or the mutants named in MUTANTS
+# in base, final and eco1 (the fast RTL is proved equal to eco1's): every survivor, or the mutants named in MUTANTS.
+# Each proof runs two searches (about 5 cores); MUTANT_JOBS proofs run side by side
 MUTANTS ?=
+MUTANT_JOBS ?= 3
 .PHONY: mutant-proof
 mutant-proof:
-	python3 scripts/mutant_proof.py --out $(BUILD)/mutant-proof $(addprefix --mutant ,$(MUTANTS))
+	python3 scripts/mutant_proof.py --out $(BUILD)/mutant-proof --jobs $(MUTANT_JOBS) $(addprefix --mutant ,$(MUTANTS))
 
 cases:
 	python3 model/gen_cases.py

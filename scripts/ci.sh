@@ -155,7 +155,7 @@ fast_rtl_gate_fails() {
 # The proof failing on a mutant that the testbench catches
 mutant_proof_fails() {
   local log=build/ci/mutant-proof-fails.log
-  make mutant-proof MUTANTS=dispersal-thread2-position3 BUILD=build/ci/mutant-bad > "$log" 2>&1
+  make mutant-proof MUTANTS=dispersal-thread2-position3 MUTANT_JOBS=1 BUILD=build/ci/mutant-bad > "$log" 2>&1
   local status=$?
   grep '^mutant-proof' "$log"
   [ "$status" -ne 0 ] && [ "$(grep -c '^mutant-proof:   DIFFERS from reset on' "$log")" -eq 3 ]
@@ -225,7 +225,9 @@ checks_group() {
   step model-test make model-test
   step cases-check make cases-check
   beside function-base signoff_step build/ci/function-base --only lock,design,bench,coverage,mutants
-  step mutant-proof make mutant-proof
+  # One proof at a time: three side by side (about 16 cores) slowed the four
+  # placements from about 130 s to 330 to 460 s
+  step mutant-proof make mutant-proof MUTANT_JOBS=1
   step mutant-proof-fails mutant_proof_fails
   step power-audit-fails make power-audit-fails
   step tree-audit-fails make tree-audit-fails REVISION=fast
