@@ -298,6 +298,9 @@ final-rtl:
 # names another patch of timing changes in place of eco/fast.patch.
 FAST_PATCH ?= eco/fast.patch
 FAST_EQUIV_OUT ?= build/fast-rtl-equiv
+# Seconds for the whole proof: its failing case took 404 s in one CI run and ran out of
+# 600 s in another, with the machine loaded
+FAST_EQUIV_BUDGET ?= 1200
 fast_equiv_rtl = $(patsubst rtl/%,$(FAST_EQUIV_OUT)/$(1)/rtl/%,rtl/idu_pkg.sv $(filter-out rtl/idu_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 
 .PHONY: fast-rtl-equiv
@@ -307,7 +310,7 @@ fast-rtl-equiv:
 	@patch -s -p1 -d $(FAST_EQUIV_OUT)/fast < $(FAST_PATCH)
 	@echo "fast-rtl-equiv: $(FAST_PATCH) applied to the eco1 RTL in $(FAST_EQUIV_OUT)/fast/rtl"
 	@DESIGN_FILE=designs/idu-fast.json REFERENCE_RTL_FILES="$(call fast_equiv_rtl,eco1)" \
-	  RTL_FILES="$(call fast_equiv_rtl,fast)" EQUIV_THREADS=$(NUM_CORES) \
+	  RTL_FILES="$(call fast_equiv_rtl,fast)" EQUIV_THREADS=$(NUM_CORES) EQUIV_BUDGET_S=$(FAST_EQUIV_BUDGET) \
 	  $(RTL_EQUIVALENCE) $(FAST_EQUIV_OUT)/proof
 
 # The full-window case of CTRL bit 4, which stands beside the locked eco1 cases, on the
