@@ -328,7 +328,7 @@ model-test:
 
 # Proofs that mutants of tests/formal/mutants.json change no output from reset on,
 # in base, final and eco1 (the fast RTL is proved equal to eco1's): every survivor, or the mutants named in MUTANTS.
-# Each proof runs two searches (about 5 cores); MUTANT_JOBS proofs run side by side
+# Each proof runs one search at a time (1 or 4 threads); MUTANT_JOBS proofs run side by side
 MUTANTS ?=
 MUTANT_JOBS ?= 3
 .PHONY: mutant-proof

@@ -164,9 +164,10 @@ has its twelve runs, and as ``make bench-window``, which fails on the final RTL.
 The sign-off command's mutants are caught at 93% in its default draw of each revision
 (28 of 30, one more proved equivalent by the command) and at 100% in control logic (20
 of 20). Two mutants survive that draw in all four revisions. ``make mutant-proof``
-proves the first of them unobservable with the equivalence tool, running for each
-revision two searches side by side, with 1 and 4 threads, since either alone has been
-seen to end without an answer or near its budget (``runs/mutant-proof.rst``), and ``make mutant-proof
+proves the first of them unobservable with the equivalence tool, starting each
+revision's search with the thread count that passed all its runs and searching again
+with the other count after no answer, since 4 threads had ended without an answer in 3
+of 7 runs of the base revision (``runs/mutant-proof.rst``), and ``make mutant-proof
 MUTANTS=dispersal-thread2-position3`` shows the proof failing on a mutant that the
 testbench catches. CI runs both. The survivors are these:
 

@@ -131,14 +131,15 @@ undefined bits are tied to 0 on both sides.
      - 83 s
      - 2 min 41 s
 
-Two searches side by side
--------------------------
+Thread counts and a second search
+---------------------------------
 
 The check proves the survivor by searching for a relation between the two netlists'
 registers, and that search does not take the same path in every run: with 4 threads
 the base revision's proof passed in one CI run and ended without an answer in the
 next, on the same netlists. The runs on record, on the netlists of the current RTL
-and patches (eqcheck 0.14.0 in ``tools/README.rst``):
+and patches (eqcheck 0.14.0 in ``tools/README.rst``), each search alone or, in the
+runs marked "side by side", beside a search of the other thread count:
 
 .. list-table::
    :header-rows: 1
@@ -160,52 +161,55 @@ and patches (eqcheck 0.14.0 in ``tools/README.rst``):
      - no answer after 768 s, the same reason
    * - base
      - 1
-     - 5 (two, then three side by side)
-     - 5 passed in 228 to 276 s
+     - 6 alone, 4 side by side
+     - 6 passed in 210 to 276 s; side by side it answered first each time, in 162 to
+       340 s
    * - final
      - 4
      - 5 (CI runs)
      - 5 passed in 175 to 264 s
    * - final
      - 1
-     - 2
-     - 2 passed in 175 and 184 s
+     - 2 alone, 4 side by side
+     - passed in 175 and 184 s; side by side it answered first each time, in 176 to
+       298 s
    * - eco1
      - 4
-     - 5 (CI runs)
-     - 5 passed in 133 to 222 s
+     - 5 CI runs, 4 side by side
+     - 5 passed in 133 to 222 s; side by side it answered first each time, in 259 to
+       384 s
    * - eco1
      - 1
      - 2
      - 2 passed in 639 and 640 s
 
-No thread count is best for all three revisions, so each proof now runs two searches
-side by side, one with 1 thread and one with 4. The first search that answers with a
-pass or a difference decides, and the other is stopped. A pass is the checker's
-accepted certificate either way; if both end without an answer the proof fails, as
-before. The three revisions now run side by side too.
+No thread count serves all three revisions best. Each proof now starts with the count
+that passed every run of its revision, one thread for base and final and four for
+eco1 (``SEARCHES`` in ``scripts/mutant_proof.py``), and a search that ends without an
+answer is followed by one with the other count. A pass or a difference decides, a pass
+is the checker's accepted certificate either way, and if both searches end without an
+answer the proof fails, as before. ``--threads`` sets the counts by hand, and ``make
+mutant-proof`` runs the three revisions side by side (``MUTANT_JOBS``, 3), CI one at a
+time.
 
-The first run of the new target (``make mutant-proof``, with the failing case below
-beside it for its first 37 s and nothing else running): base passed by the 1-thread
-search in 314 s, final by the 1-thread search in 298 s, eco1 by the 4-thread search in
-344 s, and the whole target took 6 min 13 s (about 11 min with one 4-thread proof after
-another), with 38.5 minutes of processor time. The failing case took 37 s: each
-revision's first difference came from the 1-thread search in 8 s (``advance_start[4]``
-in base, ``advance_count[4]`` in final and eco1); in eco1 the 4-thread search found its
-own difference in the same second. The lines of one proof::
+Running both searches side by side, the first to answer deciding, was tried first: the
+target took 6 min 13 s alone with 38.5 minutes of processor time, but in CI the three
+revisions side by side slowed the four placements from about 130 s to 330 to 460 s,
+and even one revision at a time (about 6 cores for 700 s, against 3.5 before) went with
+CI runs of 1,785 to 2,035 s against 1,457 and 1,522 s before, so one search at a time
+was taken. With a budget of 30 s the fallback was seen at work: the 1-thread search
+ended without an answer after 26 s, the 4-thread one after 29 s, and the proof failed::
 
-   mutant-proof: eco1 dispersal-thread2-position5: thread 2, position 5: count > 1 read as count > 0
-   mutant-proof:   free inputs of this revision: a_on_m_enable
-   mutant-proof:   netlists of 24682 and 24687 cells in 29 s, in .../eco1/dispersal-thread2-position5
-   mutant-proof:   proving equivalence from 2 reset cycles, budget 1200 s, searches with 1 and 4 threads side by side
-   mutant-proof:   search with 1 thread stopped after 344 s, once the other had answered
-   mutant-proof:   search with 4 threads: EQUAL from reset on in 344 s, log in .../eco1/dispersal-thread2-position5/equivalence-t4.log
-   mutant-proof:   EQUAL from reset on in 344 s, log in .../eco1/dispersal-thread2-position5/equivalence-t4.log
-   mutant-proof:   PROVED
+   mutant-proof:   proving equivalence from 2 reset cycles, budget 30 s, search with 1 thread
+   mutant-proof:   NO ANSWER in 26 s (exit 2), log in .../base/dispersal-thread2-position5/equivalence-t1.log
+   mutant-proof:   no answer, so again: proving equivalence from 2 reset cycles, budget 30 s, search with 4 threads
+   mutant-proof:   NO ANSWER in 29 s (exit 2), log in .../base/dispersal-thread2-position5/equivalence-t4.log
+   mutant-proof:   NOT PROVED
+   mutant-proof: FAILED: base dispersal-thread2-position5
 
-Seven runs of one thread count are few: that the 1-thread search always passes the
-base revision, or that the 4-thread one always passes eco1, is measured, not shown. A
-proof fails only if both searches miss.
+That a count passes every run of its revision is measured over few runs, not shown. A
+proof fails only if both searches miss, and a miss of the first costs its time, up to
+about 800 s, before the second starts.
 
 A mutant that a port can show
 -----------------------------

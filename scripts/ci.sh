@@ -4,11 +4,9 @@
 set -u
 cd "$(dirname "$0")/.."
 
-# Threads of each group. The early checks (five) each start once their layout is
-# placed (EARLY_SLOTS); each runs three checks side by side and then spends most of
-# its time in one single-threaded audit. With three slots, the fourth waited for one
-# until 890 to 1,220 s and ended last or nearly, and eco1's, the end of the longest chain, could
-# wait too. The layout groups keep their threads busy only in parts of the
+# Threads of each group. The early checks run at most three at a time (EARLY_SLOTS),
+# each with three checks side by side, and spend most of their time in one
+# single-threaded audit. The layout groups keep their threads busy only in parts of the
 # flow, so the machine's 15 cores stay loaded without the budgeted proofs running out
 # of time. The fast part's flow is the longest, and the base's group ends first.
 CHECK_CORES=${CI_CHECK_CORES:-2}
@@ -18,19 +16,7 @@ FINAL_CORES=${CI_FINAL_CORES:-3}
 FAST_CORES=${CI_FAST_CORES:-4}
 COMPACT_CORES=${CI_COMPACT_CORES:-3}
 EARLY_CORES=3
-EARLY_SLOTS=5
-
-# Niceness added to each group. The load runs above the cores for the first half of
-# CI, so the longest chains go first: the final layout, eco1's change and its early
-# check, and the fast part's flow. The base and compact groups come next, and the
-# proofs and function checks, which end well before the layouts and whose budgets
-# leave room, last.
-NICE_FINAL=0
-NICE_FAST=0
-NICE_BASE=4
-NICE_COMPACT=4
-NICE_CHECKS=8
-NICE_RTL=8
+EARLY_SLOTS=3
 
 RESULTS=build/ci/results
 LOGS=build/ci/steps
@@ -239,8 +225,8 @@ checks_group() {
   step model-test make model-test
   step cases-check make cases-check
   beside function-base signoff_step build/ci/function-base --only lock,design,bench,coverage,mutants
-  # One proof at a time: three side by side (about 16 cores) slowed the four
-  # placements from about 130 s to 330 to 460 s
+  # One proof at a time: three side by side slowed the four placements from about
+  # 130 s to 330 to 460 s
   step mutant-proof make mutant-proof MUTANT_JOBS=1
   step mutant-proof-fails mutant_proof_fails
   step power-audit-fails make power-audit-fails
@@ -356,23 +342,17 @@ for name in "${GROUP_NAMES[@]}"; do
   ( listing=1; CORES=0; "${name}_group" ) > "$RESULTS/$name.steps" || broken+=("$name-group")
 done
 
-# Run the groups side by side, each with its threads and its added niceness, which its
-# steps inherit
+# Run the groups side by side, each on its own cores
 launch() {
-  (
-    group=$1
-    CORES=$2
-    renice -n $(( $(ps -o ni= -p $BASHPID) + $3 )) -p $BASHPID > /dev/null || { echo "ci: renice failed"; exit 1; }
-    "${1}_group"
-  ) &
+  ( group=$1; CORES=$2; "${1}_group" ) &
 }
-launch base "$BASE_CORES" "$NICE_BASE"
+launch base "$BASE_CORES"
 base_pid=$!
-launch final "$FINAL_CORES" "$NICE_FINAL"
-launch fast "$FAST_CORES" "$NICE_FAST"
-launch compact "$COMPACT_CORES" "$NICE_COMPACT"
-launch checks "$CHECK_CORES" "$NICE_CHECKS"
-launch rtl "$RTL_CORES" "$NICE_RTL"
+launch final "$FINAL_CORES"
+launch fast "$FAST_CORES"
+launch compact "$COMPACT_CORES"
+launch checks "$CHECK_CORES"
+launch rtl "$RTL_CORES"
 wait
 
 # Show when each step ran, from the start of CI

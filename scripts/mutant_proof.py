@@ -26,13 +26,13 @@ CLOCK = "clk"
 RESET_CYCLES = 2
 
 # The survivor's proof searches for a relation between the two netlists' registers,
-# and how long that takes depends on the thread count. In the base revision the
-# search with 4 or 8 threads ended without an answer in 4 of 8 runs (its share of
-# the budget ran out at 620 to 810 s), while with one thread it passed in 5 of 5
-# (228 to 276 s); in eco1 one thread took 640 s, and 4 threads 133 to 222 s.
-# runs/mutant-proof.rst has the runs. Each proof runs a search with one thread and
-# one with four side by side.
-SEARCHES = [1, 4]
+# and whether and how soon it finds one depends on the thread count. With 4 or 8
+# threads the base revision's search ended without an answer in 4 of 8 runs (its
+# share of the budget ran out at 620 to 810 s), and with one thread it passed in every
+# run; final passed with either; eco1 took 640 s with one thread and 133 to 384 s with
+# four. runs/mutant-proof.rst has the runs. Each revision's search starts with its
+# count below, and one that ends without an answer is run again with the other.
+SEARCHES = {"base": [1, 4], "final": [1, 4], "eco1": [4, 1]}
 
 
 class ProofError(Exception):
@@ -162,9 +162,10 @@ def prove(mutant, revision, out, library, limit, threads):
     lines.append("mutant-proof:   netlists of %d and %d cells in %.0f s, in %s" % (original_cells, mutant_cells,
                                                                                 time.time() - start, folder))
 
-    # Prove the outputs equal from the end of the reset, both resets active low, by
-    # two searches side by side with different thread counts: the first pass or the
-    # first difference decides and the other search is stopped; only a pass counts
+    # Prove the outputs equal from the end of the reset, both resets active low. The
+    # first search takes the revision's thread count; a search that ends without an
+    # answer is followed by one with the other count. A pass or a difference decides;
+    # only a pass counts.
     common = dict(os.environ,
                   EQUIV_TOP=mutant["scope"],
                   EQUIV_CLOCK=CLOCK,
@@ -172,77 +173,33 @@ def prove(mutant, revision, out, library, limit, threads):
                   EQUIV_RESET_CYCLES=str(RESET_CYCLES),
                   EQUIV_LIB_FILES=library,
                   EQUIV_BUDGET_S=str(limit))
-    lines.append("mutant-proof:   proving equivalence from %d reset cycles, budget %d s, searches with %s threads side by side"
-                 % (RESET_CYCLES, limit, " and ".join(str(count) for count in threads)))
-    searches = []
-    start = time.time()
-    for count in threads:
-        work = os.path.join(folder, "equivalence-t%d" % count)
+    status = None
+    for attempt, count in enumerate(threads, 1):
+        label = "search with %d thread%s" % (count, "" if count == 1 else "s")
+        lines.append("mutant-proof:   %sproving equivalence from %d reset cycles, budget %d s, %s"
+                     % ("" if attempt == 1 else "no answer, so again: ", RESET_CYCLES, limit, label))
         log = os.path.join(folder, "equivalence-t%d.log" % count)
-        handle = open(log, "w")
-        process = subprocess.Popen([EQUIVALENCE, original, mutated, work], cwd=folder, stdout=handle,
-                                   stderr=subprocess.STDOUT, env=dict(common, EQUIV_THREADS=str(count)),
-                                   start_new_session=True)
-        searches.append({"threads": count, "log": log, "handle": handle, "process": process, "status": "running"})
-    decided = None
-    while decided is None and any(search["status"] == "running" for search in searches):
-        time.sleep(2)
-        for search in searches:
-            if search["status"] != "running":
-                continue
-            code = search["process"].poll()
-            if code is None and time.time() - start > limit + 300:
-                os.killpg(search["process"].pid, signal.SIGKILL)
-                search["process"].wait()
-                code = None
-                search["status"] = "time-out"
-            elif code is None:
-                continue
-            else:
-                search["status"] = code
-            search["seconds"] = time.time() - start
-            if code in (0, 1) and decided is None:
-                decided = search
-    for search in searches:
-        if search["status"] == "running":
-            os.killpg(search["process"].pid, signal.SIGKILL)
-            search["process"].wait()
-            search["status"] = "stopped"
-            search["seconds"] = time.time() - start
-        search["handle"].close()
-
-    for search in searches:
-        with open(search["log"]) as handle:
+        start = time.time()
+        status = run([EQUIVALENCE, original, mutated, os.path.join(folder, "equivalence-t%d" % count)], log, folder,
+                     limit + 300, dict(common, EQUIV_THREADS=str(count)))
+        seconds = time.time() - start
+        with open(log) as handle:
             text = handle.read()
-        search["text"] = text
-        label = "search with %d thread%s" % (search["threads"], "" if search["threads"] == 1 else "s")
-        if search["status"] == "stopped":
-            lines.append("mutant-proof:   %s stopped after %.0f s, once the other had answered" % (label, search["seconds"]))
-            continue
         for line in text.splitlines():
             if line.startswith("equivalence:"):
                 lines.append("  " + line)
-        if search["status"] == 0:
-            lines.append("mutant-proof:   %s: EQUAL from reset on in %.0f s, log in %s" % (label, search["seconds"], search["log"]))
-        elif search["status"] == 1:
-            lines.append("mutant-proof:   %s: a difference in %.0f s" % (label, search["seconds"]))
-        else:
-            lines.append("mutant-proof:   %s: NO ANSWER in %.0f s (%s), log in %s"
-                         % (label, search["seconds"], "time-out" if search["status"] == "time-out"
-                            else "exit %d" % search["status"], search["log"]))
-
-    seconds = time.time() - start
-    if decided is not None and decided["status"] == 0:
-        lines.append("mutant-proof:   EQUAL from reset on in %.0f s, log in %s" % (decided["seconds"], decided["log"]))
-    elif decided is not None:
-        first = re.search(r"first at (.+) \(\d+ s\)$", decided["text"], re.M)
-        lines.append("mutant-proof:   DIFFERS from reset on in %.0f s, first at %s, log in %s"
-                     % (decided["seconds"], first.group(1) if first else "an unnamed point", decided["log"]))
-    else:
-        lines.append("mutant-proof:   NO ANSWER in %.0f s from any search" % seconds)
-    proved = decided is not None and decided["status"] == 0
-    lines.append("mutant-proof:   %s" % ("PROVED" if proved else "NOT PROVED"))
-    return proved, lines
+        if status == 0:
+            lines.append("mutant-proof:   EQUAL from reset on in %.0f s, log in %s" % (seconds, log))
+            break
+        if status == 1:
+            first = re.search(r"first at (.+) \(\d+ s\)$", text, re.M)
+            lines.append("mutant-proof:   DIFFERS from reset on in %.0f s, first at %s, log in %s"
+                         % (seconds, first.group(1) if first else "an unnamed point", log))
+            break
+        lines.append("mutant-proof:   NO ANSWER in %.0f s (%s), log in %s"
+                     % (seconds, "time-out" if status is None else "exit %d" % status, log))
+    lines.append("mutant-proof:   %s" % ("PROVED" if status == 0 else "NOT PROVED"))
+    return status == 0, lines
 
 
 def prove_guarded(mutant, revision, out, library, limit, threads):
@@ -270,7 +227,7 @@ def main():
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "mutant-proof"))
     parser.add_argument("--limit", type=int, default=1200, help="wall-clock seconds for each proof")
     parser.add_argument("--threads", type=int, action="append",
-                        help="threads of one search; each proof runs one search per count given (default 1 and 4, see SEARCHES)")
+                        help="threads of a search, again for each further search after no answer (default: SEARCHES)")
     parser.add_argument("--jobs", type=int, default=3, help="proofs side by side")
     parser.add_argument("--liberty", default=clock_gate_library(),
                         help="Liberty of the clock gate (default: the sequential file of SLOW_LIB_FILES)")
@@ -300,7 +257,7 @@ def main():
     work = [(revision, mutant) for revision in revisions for mutant in chosen]
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, arguments.jobs)) as pool:
         futures = [pool.submit(prove_guarded, mutant, revision, os.path.abspath(arguments.out), arguments.liberty,
-                               arguments.limit, arguments.threads or SEARCHES)
+                               arguments.limit, arguments.threads or SEARCHES[revision])
                    for revision, mutant in work]
         for (revision, mutant), future in zip(work, futures):
             proved, lines = future.result()
