@@ -4,19 +4,22 @@
 set -u
 cd "$(dirname "$0")/.."
 
-# Threads of each group. The early checks run at most three at a time (EARLY_SLOTS),
-# each with three checks side by side, and spend most of their time in one
-# single-threaded audit. The layout groups keep their threads busy only in parts of the
-# flow, so the machine's 15 cores stay loaded without the budgeted proofs running out
-# of time. The fast part's flow is the longest, and the base's group ends first.
+# Threads of each group. The early checks (five) each start once their layout is
+# placed (EARLY_SLOTS), each with three checks side by side, and spend most of their
+# time in one single-threaded audit; with three slots the fourth waited for one until
+# about 1,120 s and ended at 1,857 s, nearly last. The layout groups keep their threads
+# busy only in parts of the flow, so the machine's 15 cores stay loaded without the
+# budgeted proofs running out of time. The longest chain is the final layout's flow,
+# eco1's change and its early check, so the final group has 4 threads; the fast
+# part's flow is next, and the base's and compact groups end first.
 CHECK_CORES=${CI_CHECK_CORES:-2}
 RTL_CORES=${CI_RTL_CORES:-2}
 BASE_CORES=${CI_BASE_CORES:-2}
-FINAL_CORES=${CI_FINAL_CORES:-3}
+FINAL_CORES=${CI_FINAL_CORES:-4}
 FAST_CORES=${CI_FAST_CORES:-4}
-COMPACT_CORES=${CI_COMPACT_CORES:-3}
+COMPACT_CORES=${CI_COMPACT_CORES:-2}
 EARLY_CORES=3
-EARLY_SLOTS=3
+EARLY_SLOTS=5
 
 RESULTS=build/ci/results
 LOGS=build/ci/steps
