@@ -15,6 +15,24 @@ set extraction [file join $::env(PLATFORM_DIR) $extraction_rules]
 # Write the database and the DEF first, because extraction drops the router's patches
 save_stage
 
+# Stream the layout with the cells' own layouts, beside the rest of the stage, since
+# it reads only the DEF just written and the kit's files. The kit has no GDS of the
+# macro, so the macro stays an empty cell, a black box, as the kit's own flow streams it.
+set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
+set arguments [list --def [file join $stage_out $design.def] \
+  --tech [file join $::env(PLATFORM_DIR) $layout_tech] --abstract $macro_master \
+  --out [file join $stage_out $design.gds]]
+foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(MACRO_LEF)] {
+  lappend arguments --lef $lef
+}
+foreach gds $cell_gds {
+  lappend arguments --gds [file join $::env(PLATFORM_DIR) $gds]
+}
+# (a pipe to its input, which it does not read, whose close waits for it and fails
+# with it)
+set gds_log [file join $report_dir gds_merge.log]
+set gds_channel [open |[list $python [file join $flow_dir gds_merge.py] {*}$arguments >& $gds_log] w]
+
 # Write the abstract with every layer in use blocked over the die, then open each
 # signal pin and its way to the edge, because the blocked layers cover the pins too.
 # The other nets' metal inside the openings stays blocked, as an abstract of the
@@ -23,7 +41,6 @@ set blocked_lef [file join $report_dir ${design}_blocked.lef]
 set shapes_lef [file join $report_dir ${design}_shapes.lef]
 write_abstract_lef -bloat_occupied_layers $blocked_lef
 write_abstract_lef -bloat_factor 0 $shapes_lef
-set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
 exec $python [file join [file dirname $flow_dir] scripts abstract_pins.py] --tech-lef $::env(TECH_LEF) \
   $blocked_lef $shapes_lef [file join $stage_out $design.lef] >@stdout 2>@stderr
 file delete $shapes_lef
@@ -79,18 +96,13 @@ dict for {corner files} $timing_corners {
   }
 }
 
-# Stream the layout with the cells' own layouts. The kit has no GDS of the macro,
-# so the macro stays an empty cell, a black box, as the kit's own flow streams it.
-set arguments [list --def [file join $stage_out $design.def] \
-  --tech [file join $::env(PLATFORM_DIR) $layout_tech] --abstract $macro_master \
-  --out [file join $stage_out $design.gds]]
-foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(MACRO_LEF)] {
-  lappend arguments --lef $lef
+# Wait for the layout stream, which ran beside the views
+if {[catch {close $gds_channel} message]} {
+  error "final: GDS merge failed ($message), log $gds_log"
 }
-foreach gds $cell_gds {
-  lappend arguments --gds [file join $::env(PLATFORM_DIR) $gds]
-}
-exec $python [file join $flow_dir gds_merge.py] {*}$arguments >@stdout 2>@stderr
+set handle [open $gds_log]
+puts -nonewline [read $handle]
+close $handle
 puts "final: GDS written"
 
 # Draw the layout, and shrink the picture where it is too large for the README
