@@ -550,7 +550,8 @@ of that review, and H1 to H3 are the hand-off items.
      - serious
      - CI is timed alone in a clean clone with an empty HOME, with per-step times, and cut
        by cause where it runs over. The steps that the requirements put in CI stay.
-     - The CI record of release 1.5 (``runs/ci-1.5.rst``)
+     - The CI record of release 1.5 (``runs/ci-1.5.rst``), with the runs after the
+       release record and the landing check's miss
    * - H3
      - The release run took 268 minutes with one sign-off run at a time, so a run that
        fails late cannot be repeated within a session.

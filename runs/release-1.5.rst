@@ -306,6 +306,14 @@ Hand-off items
 * The README has 6,822 characters (``wc -c README.rst``) and one picture. The command
   table, CI and verification detail, power split and full status are in the user guide.
 * CI ran alone in 25.4 minutes with all 70 steps passed (``runs/ci-1.5.rst``).
+* After this record, the landing check of 40aa8cf failed one step: the base revision's
+  mutant proof ended without an answer. The proof now starts each revision with the
+  thread count that passed all its runs and searches again with the other after no
+  answer (``runs/mutant-proof.rst``), and CI passed all 70 steps alone in 23.7 minutes
+  at 770fd99, and in about 31 minutes in runs while the machine ran slower
+  (``runs/ci-1.5.rst``, After the release record). None of these commits changes a
+  layout: the final stage now streams the GDS beside its views, and the base layout
+  rebuilt with it matched its released hash, as all four rebuilt layouts did in CI.
 
 What was not run
 ----------------
