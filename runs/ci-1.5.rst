@@ -149,8 +149,8 @@ After the release record: the landing check and seven more runs
 ----------------------------------------------------------------
 
 The landing check of commit 40aa8cf ran 1,457 s and failed one step, ``mutant-proof``:
-the base revision's survivor proof ended without an answer after 811 s (the search for
-a relation used up its share of the 1,200 s budget), as it had once before in a CI run
+the base revision's survivor proof ended without an answer after 811 s (its search ran
+out of its part of the 1,200 s budget), as it had once before in a CI run
 of release 1.4. ``runs/mutant-proof.rst`` (Thread counts and a second search) has the
 cause and the runs; the proof now starts each revision with the thread count that
 passed all its runs and searches again with the other after no answer.

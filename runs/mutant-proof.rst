@@ -138,7 +138,7 @@ The check proves the survivor by searching for a relation between the two netlis
 registers, and that search does not take the same path in every run: with 4 threads
 the base revision's proof passed in one CI run and ended without an answer in the
 next, on the same netlists. The runs on record, on the netlists of the current RTL
-and patches (eqcheck 0.14.0 in ``tools/README.rst``), each search alone or, in the
+and patches (the equivalence tool of ``tools/README.rst``), each search alone or, in the
 runs marked "side by side", beside a search of the other thread count:
 
 .. list-table::
@@ -153,8 +153,8 @@ runs marked "side by side", beside a search of the other thread count:
      - 7 (five CI runs, one of them the landing check's, one run alone, one keeping its
        certificate)
      - 4 passed in 173 to 258 s; 3 ended without an answer after 622 to 811 s, each
-       with "the search for a relation used up its share" and a difference under a
-       pairing that the names do not give (``advance_count[5]``)
+       with its search out of its part of the budget, after a difference under a
+       guessed pairing of registers (``advance_count[5]``); see ``tools/README.rst``
    * - base
      - 8
      - 1
