@@ -138,8 +138,8 @@ counts as failed, and the end of the log gives each step's start and end in seco
 the start of CI.
 
 The script has 70 steps. Alone in a clean clone with an empty home folder, all of them
-passed in 23.7 minutes (1,424 s) at commit 770fd99, and in 29.7 to 33.9 minutes in
-five runs of the commits before it, while the machine ran most steps 13 to 37% slower
+passed in 23.7 minutes (1,424 s) at commit 770fd99 and in 21.5 minutes at 2219699, and
+in 29.7 to 33.9 minutes in five runs of the commits before them, while the machine ran most steps 13 to 37% slower
 than in the release 1.5 run of 25.4 minutes (``runs/ci-1.5.rst``, which names each run).
 At release 1.4, 63 steps had taken 36.8 minutes beside a release run.
 
@@ -316,7 +316,7 @@ These items are closed:
 * The gap between the flow's and sign-off's hold (fast part: +5.3 against +3.3 ps) comes
   from the extraction, and the compact part's 7 ps routed hold margin follows from it
   (``runs/hold-correlation.rst``).
-* CI runs alone in 23.7 minutes at commit 770fd99 with every step that the requirements
+* CI runs alone in 21.5 to 23.7 minutes at commits 770fd99 and 2219699 with every step that the requirements
   put in it, and took up to 31 minutes in runs of its arrangement while the machine ran
   slower (``runs/ci-1.5.rst``).
 * ``make handoff`` builds and checks the hand-off views of the five revisions,

@@ -222,6 +222,13 @@ in every run.
      - 591
      - 703
      - 876 to 1,424
+   * - 2219699
+     - records only (the same code as 770fd99)
+     - 70 passed
+     - 1,288
+     - 563
+     - 627
+     - 781 to 1,287
 
 The machine did not run at one speed over these runs. In the run of fe078c9, whose
 arrangement is that of 6d1516f but for the mutant proof's thread counts, most steps
@@ -251,9 +258,11 @@ only roughly. What the runs show:
   abstract, extraction, reports and timing models; in the last run the final stage of
   the final revision took 181 s, against 229 to 302 s before.
 
-The last run, of commit 770fd99, passed all 70 steps in 1,424 s (23.7 minutes), with a
-load of 19.0 on average and 31.7 at most, and 17.9 GB of memory at most. Its step times
-(seconds from the start of CI)::
+The run of commit 770fd99 passed all 70 steps in 1,424 s (23.7 minutes), with a load
+of 19.0 on average and 31.7 at most, and 17.9 GB of memory at most. The run of 2219699,
+whose code is the same, passed them in 1,288 s (21.5 minutes; load 18.6 on average and
+31.0 at most, 18.5 GB), the final flow's tree and routing in 435 s. The step times of
+the run of 770fd99 (seconds from the start of CI)::
 
    eco1-rtl                 final    1     1     passed
    fast-rtl                 fast     1     1     passed
@@ -328,5 +337,5 @@ load of 19.0 on average and 31.7 at most, and 17.9 GB of memory at most. Its ste
 
 At the slower speed of the runs of fe078c9 and 1576b5e the same arrangement would take
 about 1,700 to 1,800 s, near the 30-minute aim: the longest chain (the final layout's
-flow, eco1's ECO stage and eco1's early check, 1,288 s in the last run) is most of it,
-and eco1's early check (548 s) spends most of its time in one single-threaded audit.
+flow, eco1's ECO stage and eco1's early check, 1,288 s in the run of 770fd99) is most of
+it, and eco1's early check (548 s) spends most of its time in one single-threaded audit.
