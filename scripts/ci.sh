@@ -338,6 +338,21 @@ compact_group() {
   wait
 }
 
+# Free disk space under build/ first: a CI run leaves about 11 GB there and writes more
+# while its flows run, and with the disk full every step failed within seconds on
+# write errors. Fail at once with the figures rather than in a hundred steps.
+MIN_FREE_GB=${CI_MIN_FREE_GB:-20}
+free_kb=$(df -Pk build/. | awk 'NR == 2 { print $4 }')
+if ! [[ "$free_kb" =~ ^[0-9]+$ ]]; then
+  echo "ci: disk: could not read the free space under build/"
+  exit 1
+fi
+echo "ci: disk: $(( free_kb / 1048576 )) GB free under build/, $MIN_FREE_GB GB needed"
+if [ "$free_kb" -lt $(( MIN_FREE_GB * 1048576 )) ]; then
+  echo "ci: disk: too little free space to run; nothing was started"
+  exit 1
+fi
+
 # List the steps first, so that a step that a crashed group never ran counts as failed
 GROUP_NAMES=(checks rtl base final fast compact)
 broken=()
