@@ -133,14 +133,17 @@ proofs, base, final with eco1, fast and compact). Each group has its own threads
 ``CI_FAST_CORES``, ``CI_COMPACT_CORES``; 4 for final with eco1, the longest chain),
 and each early check starts with 3 threads as soon as its revision is placed (eco1's
 after its ECO stage). The mutant proofs run one at a time.
+Before any group starts, the script reads the free space under ``build/`` and stops
+with the figures when it is under 20 GB (``CI_MIN_FREE_GB``); a run writes about 10 GB.
 Each step writes its log to ``build/ci/steps``, every listed step without a result
 counts as failed, and the end of the log gives each step's start and end in seconds from
 the start of CI.
 
 The script has 70 steps. Alone in a clean clone with an empty home folder, all of them
-passed in 23.7 minutes (1,424 s) at commit 770fd99 and in 21.5 minutes at 2219699, and
-in 29.7 to 33.9 minutes in five runs of the commits before them, while the machine ran most steps 13 to 37% slower
-than in the release 1.5 run of 25.4 minutes (``runs/ci-1.5.rst``, which names each run).
+passed in 23.7 minutes (1,424 s) at commit 770fd99, in 21.5 minutes at 2219699 and in
+21.9 minutes at c8d7ff3, and in 29.7 to 33.9 minutes in five runs of the commits before
+them, while the machine ran most steps 13 to 37% slower than in the release 1.5 run of
+25.4 minutes (``runs/ci-1.5.rst``, which names each run).
 At release 1.4, 63 steps had taken 36.8 minutes beside a release run.
 
 Verification
@@ -316,8 +319,8 @@ These items are closed:
 * The gap between the flow's and sign-off's hold (fast part: +5.3 against +3.3 ps) comes
   from the extraction, and the compact part's 7 ps routed hold margin follows from it
   (``runs/hold-correlation.rst``).
-* CI runs alone in 21.5 to 23.7 minutes at commits 770fd99 and 2219699 with every step that the requirements
-  put in it, and took up to 31 minutes in runs of its arrangement while the machine ran
+* CI runs alone in 21.5 to 23.7 minutes at commits 770fd99, 2219699 and c8d7ff3 with every
+  step that the requirements put in it, and took up to 31 minutes in runs of its arrangement while the machine ran
   slower (``runs/ci-1.5.rst``).
 * ``make handoff`` builds and checks the hand-off views of the five revisions,
   including the abstract LEF against the routed DEF, a chip-level route to every pin of

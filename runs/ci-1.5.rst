@@ -229,6 +229,13 @@ in every run.
      - 563
      - 627
      - 781 to 1,287
+   * - c8d7ff3
+     - the free-space check before the groups start (below)
+     - 70 passed
+     - 1,315
+     - 532
+     - 628
+     - 758 to 1,314
 
 The machine did not run at one speed over these runs. In the run of fe078c9, whose
 arrangement is that of 6d1516f but for the mutant proof's thread counts, most steps
@@ -339,3 +346,22 @@ At the slower speed of the runs of fe078c9 and 1576b5e the same arrangement woul
 about 1,700 to 1,800 s, near the 30-minute aim: the longest chain (the final layout's
 flow, eco1's ECO stage and eco1's early check, 1,288 s in the run of 770fd99) is most of
 it, and eco1's early check (548 s) spends most of its time in one single-threaded audit.
+
+A landing check on a full disk
+------------------------------
+
+The landing check of commit 58799f0 failed after 28 s with every step but four failed
+within seconds: the clean clones of the runs alone above, about 11 GB each with their
+``build/`` folders, had been kept beside the build cache and had filled the disk
+(119 GB of about 120), and the steps' logs ended on write errors. The clones were
+removed and each run alone now removes its clone once its log is read. CI itself now
+reads the free space under ``build/`` before it starts any group and stops at once with
+the figures when it is under 20 GB (``CI_MIN_FREE_GB``); it was seen to fail with
+100,000 GB asked ("too little free space to run; nothing was started", exit 1).
+
+The run of c8d7ff3 above, alone in a clean clone with an empty home folder, passed all
+70 steps in 1,315 s. A sampler every 10 s read the disk's used space rise by at most
+10.1 GB over the run (11 GB left in the clone at its end), load mean 18.1 and peak 31.7
+on 15 cores, and memory at most 17.6 GB; so the 20 GB asked is about twice what a run
+writes. The four placements took 87 to 95 s, the final flow 628 s and eco1's early
+check 556 s (758 to 1,314 s), still the end of the longest chain.
