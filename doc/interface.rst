@@ -148,10 +148,11 @@ output registers (`Output stage`_) and the load-return stages are not reset.
 ``load_return_out`` follows ``load_return_in`` two cycles later in every cycle,
 reset or not. ``scan_en`` and ``scan_in`` have no effect in functional mode.
 
-An issue port's ``iss_<p>_op`` is undefined from power-up until its first operation
-after reset, and from then on holds the last operation that was loaded into it.
-``resp_data`` resets to 0 and holds the last response. A read performed in cycle r+1
-would answer in cycle r+2 and is dropped by the reset.
+An issue port's ``iss_<p>_op`` is undefined from power-up, and from cycle r+2 of every
+reset, until the port's first operation after it, and from then on holds the last
+operation that was loaded into it. ``resp_data`` keeps its value in cycle r+2 and reads
+0 from r+3 until the next response, and otherwise holds the last response. A read
+performed in cycle r+1 would answer in cycle r+2 and is dropped by the reset.
 
 Fill link
 ---------
@@ -166,8 +167,9 @@ other waits. When ``fill_ready[t]`` is high, thread t has room for two bundles i
 cycle, so two bundles of one thread in one beat both transfer.
 
 Fetch must present each thread's bundles in program order. When both bundles of a
-beat belong to one thread, bundle 0 comes first, and while a bundle of a thread waits
-on one position, no later bundle of that thread is offered on the other.
+beat belong to one thread, bundle 0 comes first. Two bundles of one thread in one beat
+may wait, and they transfer together. Fetch may withdraw a bundle that has not
+transferred.
 
 Accepted bundle handling
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -180,7 +182,8 @@ A bundle that transfers in cycle a is handled in cycle a+1 (stage F1):
    check and is not discarded by a flush.
 2. If the bundle's epoch differs from its thread's current epoch in cycle a+1, it is
    discarded. Fetch uses this to drop bundles that were waiting at the port when the
-   thread was flushed.
+   thread was flushed. A bundle whose epoch equals its thread's is kept, also after
+   flushes that brought the epoch back, so fetch must withdraw such a bundle.
 3. If its thread is flushed in cycle a+1 (`Frame updates and flush`_), it is
    discarded.
 4. Otherwise it is given the next slot of its thread (slot numbers count 0 to 63 and
@@ -619,7 +622,7 @@ always a predicate. Fields not listed are "none", renamed as 0 with kind 0.
      - none
 
 A PR field uses the low six bits of its field. With the thread's frame values at the
-time of renaming (sor, rrb_gr, rrb_fr, rrb_pr, bof):
+time of renaming (sof, sor, rrb_gr, rrb_fr, rrb_pr, bof):
 
 * GR r: r below 32 is unchanged. Otherwise, if r - 32 < 8·sor it first rotates to
   32 + ((r - 32 + rrb_gr) mod 8·sor); the result r' then maps to
@@ -627,8 +630,8 @@ time of renaming (sor, rrb_gr, rrb_fr, rrb_pr, bof):
 * FR f: f below 32 is unchanged, otherwise 32 + ((f - 32 + rrb_fr) mod 96).
 * PR p: p below 16 is unchanged, otherwise 16 + ((p - 16 + rrb_pr) mod 48).
 
-The values are used as given: rrb_gr must be below 8·sor, and rrb_fr and bof below 96,
-rrb_pr below 48; larger values give a result that is defined only by the formula
+The values are used as given: rrb_gr must be below 8·sor, sor must be at most 12, and
+rrb_fr and bof below 96, rrb_pr below 48; larger values give a result that is defined only by the formula
 above taken modulo the field width.
 
 Pipeline timing
@@ -636,8 +639,9 @@ Pipeline timing
 
 A group dispersed in cycle c (D0) is renamed in cycle c+1 (D1), passes the crossbar
 in cycle c+2 (D2) and is valid on its ports from cycle c+3, unless the output stage
-holds the pipeline. A held group stays in its stage. Renaming uses the frame values
-held in the last cycle that the group spends in D1.
+holds the pipeline. A held group stays in its stage. A group held in D0 is formed from
+the window and ``CTRL`` bit 4 of the last cycle that it spends in D0. Renaming uses
+the frame values held in the last cycle that the group spends in D1.
 
 Every operation of a group carries the group's ``split`` bit and group number. The
 group number is the thread's count of groups dispersed before this one, exceptions
@@ -725,8 +729,9 @@ cycle, in cycle a+2. Reads are answered in order, one a cycle, and never dropped
    * - 01
      - ``CTRL``
      - read, write
-     - Bits 3:0 thread enable, reset 0xF. Bit 4 A-type on M ports enabled, reset 0,
-       in eco1 only (the base and final revisions read 0 and ignore the write)
+     - Bits 3:0 thread enable, reset 0xF. At least one of bits 3:0 must stay set.
+       Bit 4 A-type on M ports enabled, reset 0, in eco1 only (the base and final
+       revisions read 0 and ignore the write)
    * - 02
      - ``INJECT``
      - read, write
@@ -761,6 +766,8 @@ cycle, in cycle a+2. Reads are answered in order, one a cycle, and never dropped
      - Bits 6:0 rrb_gr, 13:7 rrb_fr, 19:14 rrb_pr, 21:20 epoch, 22 frame wait
 
 Other addresses read 0, and writes to them or to read-only registers have no effect.
+Bits that the table does not name read 0 and ignore writes. Counters are 32 bits and
+wrap.
 
 A counter counts the events of each cycle at the end of it: ``BUNDLESt`` adds the
 bundles that were dispersed and left thread t's window (a flush counts none), ``PARITY_ERRORS`` the bundles in R1 with a failed
