@@ -494,7 +494,7 @@ Operation format
      - Field 2 (bits 19:13) renamed
    * - 102:96
      - ``reg3``
-     - Field 3 (bits 26:20) renamed
+     - Field 3 (bits 26:20, or 21:20 in A5) renamed
    * - 109:103
      - ``reg4``
      - Field 4 (bits 33:27) renamed
@@ -534,7 +534,7 @@ Operation format
      - Frame-change mark
    * - 142
      - ``out_of_frame``
-     - A GR field names a stacked register at or beyond 32 + sof
+     - A GR field names a stacked register at or beyond 32 + sof (`Renaming`_)
    * - 144:143
      - ``fault``
      - Fetch fault code
@@ -554,75 +554,511 @@ Operation format
 Renaming
 ~~~~~~~~
 
-The register file of each field depends on the class and major opcode. ``qp`` is
-always a predicate. Fields not listed are "none", renamed as 0 with kind 0.
+Each field has a register file, or none, taken from the instruction format of the
+syllable (Intel Itanium Architecture Software Developer's Manual, Volume 3,
+Instruction Formats). For an L and X pair the X syllable decides. ``qp`` is always a
+predicate. A field of kind none is renamed as 0 with kind 0, and so is every field of
+an encoding that the table below does not list. A PR field uses the low six bits of
+its field (for example p1 in bits 11:6 and p2 in bits 32:27). The GR field 3 of A5
+(``addl``) is r3 in bits 21:20 alone, renamed from that two-bit value.
+
+The table names the opcode extension bits as follows. M majors 0 and 1 and I major 0:
+x3 is bits 35:33 and x6 bits 32:27. M majors 4 to 7: x6 is bits 35:30, and in majors 4
+and 6 m is bit 36 and x bit 27 (in majors 5 and 7 these bits belong to the immediate).
+I major 5: x2x is bits 35:33, y bit 13, t bit 19 and d bit 26. I major 7: za
+is bit 36, x2a bits 35:34, zb bit 33, ve bit 32, x2c bits 31:30 and x2b bits 29:28,
+written as the pair (x2c, x2b). A major 8: x2a is bits 35:34, ve bit 33 and x4 bits
+32:29. F majors 0 and 1: q is bit 36, x bit 33 and x6 bits 32:27. Values are
+hexadecimal.
 
 .. list-table::
    :header-rows: 1
 
    * - Class
-     - Major opcode
+     - Major
+     - Encoding
+     - Formats
      - Field 1
      - Field 2
      - Field 3
      - Field 4
    * - M
-     - 0, 1, 4, 5
+     - 0
+     - x3 0, x6 12
+     - M26
+     - GR
+     - none
+     - none
+     - none
+   * - M
+     - 0
+     - x3 0, x6 13
+     - M27
+     - FR
+     - none
+     - none
+     - none
+   * - M
+     - 0
+     - x3 4, 5
+     - M22
+     - GR
+     - none
+     - none
+     - none
+   * - M
+     - 0
+     - x3 6, 7
+     - M23
+     - FR
+     - none
+     - none
+     - none
+   * - M
+     - 1
+     - x3 0, x6 00-06, 09-0F
+     - M42, M45
+     - none
+     - GR
+     - GR
+     - none
+   * - M
+     - 1
+     - x3 0, x6 10-19, 1A, 1B, 1E, 1F
+     - M39, M43, M46
+     - GR
+     - none
+     - GR
+     - none
+   * - M
+     - 1
+     - x3 0, x6 21, 22, 24, 25
+     - M31, M33, M36
+     - GR
+     - none
+     - none
+     - none
+   * - M
+     - 1
+     - x3 0, x6 29, 2A, 2C, 2D, 2E, 2F
+     - M29, M32, M35, M41
+     - none
+     - GR
+     - none
+     - none
+   * - M
+     - 1
+     - x3 0, x6 30-34
+     - M28, M40, M47
+     - none
+     - none
+     - GR
+     - none
+   * - M
+     - 1
+     - x3 0, x6 38, 39
+     - M38
      - GR
      - GR
      - GR
      - none
    * - M
-     - 6, 7
+     - 1
+     - x3 1
+     - M20
+     - none
+     - GR
+     - none
+     - none
+   * - M
+     - 1
+     - x3 3
+     - M21
+     - none
      - FR
+     - none
+     - none
+   * - M
+     - 1
+     - x3 6
+     - M34 (``alloc``)
+     - GR
+     - none
+     - none
+     - none
+   * - M
+     - 4
+     - x 0, m 0, x6 00-17, 1B, 20-2B; x 1, m 0, x6 28, 2C
+     - M1
+     - GR
+     - none
+     - GR
+     - none
+   * - M
+     - 4
+     - x 0, m 1, x6 00-17, 1B, 20-2B; x 1, m 0, x6 00-0B, 20, 24
+     - M2, M16
+     - GR
+     - GR
+     - GR
+     - none
+   * - M
+     - 4
+     - x 0, m 0, x6 30-37, 3B; x 1, m 0, x6 30, 34
+     - M4
+     - none
+     - GR
+     - GR
+     - none
+   * - M
+     - 4
+     - x 1, m 0, x6 12, 13, 16, 17
+     - M17
+     - GR
+     - none
+     - GR
+     - none
+   * - M
+     - 4
+     - x 1, m 0, x6 1C-1F
+     - M19
+     - GR
+     - FR
+     - none
+     - none
+   * - M
+     - 5
+     - x6 00-17, 1B, 20-2B
+     - M3
+     - GR
+     - none
+     - GR
+     - none
+   * - M
+     - 5
+     - x6 30-37, 3B
+     - M5
+     - none
+     - GR
+     - GR
+     - none
+   * - M
+     - 6
+     - x 0, m 0, x6 00-0F, 1B, 20-27
+     - M6
+     - FR
+     - none
+     - GR
+     - none
+   * - M
+     - 6
+     - x 0, m 1, x6 00-0F, 1B, 20-27
+     - M7
+     - FR
+     - GR
+     - GR
+     - none
+   * - M
+     - 6
+     - x 0, m 0, x6 2C-2F
+     - M13
+     - none
+     - none
+     - GR
+     - none
+   * - M
+     - 6
+     - x 0, m 1, x6 2C-2F
+     - M14
+     - none
+     - GR
+     - GR
+     - none
+   * - M
+     - 6
+     - x 0, m 0, x6 30-33, 3B
+     - M9
+     - none
+     - FR
+     - GR
+     - none
+   * - M
+     - 6
+     - x 1, m 0 or 1, x6 01-03, 05-07, 09-0B, 0D-0F, 21-23, 25-27
+     - M11, M12
+     - FR
+     - FR
+     - GR
+     - none
+   * - M
+     - 6
+     - x 1, m 0, x6 1C-1F
+     - M18
+     - FR
+     - GR
+     - none
+     - none
+   * - M
+     - 7
+     - x6 00-0F, 1B, 20-27
+     - M8
+     - FR
+     - none
+     - GR
+     - none
+   * - M
+     - 7
+     - x6 2C-2F
+     - M15
+     - none
+     - none
+     - GR
+     - none
+   * - M
+     - 7
+     - x6 30-33, 3B
+     - M10
+     - none
      - FR
      - GR
      - none
    * - I
-     - 0, 4, 5, 7
+     - 0
+     - x3 0, x6 10-12, 14-16, 18, 19, 1C, 1D
+     - I29
+     - GR
+     - none
+     - GR
+     - none
+   * - I
+     - 0
+     - x3 0, x6 30-33
+     - I22, I25, I28
+     - GR
+     - none
+     - none
+     - none
+   * - I
+     - 0
+     - x3 0, x6 2A; x3 1, 3, 7
+     - I20, I21, I23, I26
+     - none
+     - GR
+     - none
+     - none
+   * - I
+     - 4
+     - any
+     - I15
+     - GR
+     - GR
+     - GR
+     - none
+   * - I
+     - 5
+     - x2x 0 or 1, y 0; x2x 0 or 1, y 1, t 0
+     - I16, I17
+     - PR
+     - none
+     - GR
+     - PR
+   * - I
+     - 5
+     - x2x 0 or 1, y 1, t 1
+     - I30
+     - PR
+     - none
+     - none
+     - PR
+   * - I
+     - 5
+     - x2x 2, 7
+     - I11, I14
+     - GR
+     - none
+     - GR
+     - none
+   * - I
+     - 5
+     - x2x 3, d 0
+     - I12
+     - GR
+     - GR
+     - none
+     - none
+   * - I
+     - 5
+     - x2x 3, d 1
+     - I13
+     - GR
+     - none
+     - none
+     - none
+   * - I
+     - 5
+     - x2x 6
+     - I10
+     - GR
+     - GR
+     - GR
+     - none
+   * - I
+     - 7
+     - ve 0 and (za, x2a, zb) with (x2c, x2b): (0, 0, 1) with (any, 1), (any, 3), (0, 0),
+       (0, 2), (1, 0); (1, 0, 0) and (1, 0, 1) with (0, 0), (0, 2), (1, 0); (0, 2, 0) with
+       (0, 1), (1, 0), (1, 1), (1, 2), (2, 0), (2, 2), (2, 3); (0, 2, 1) with (0, 0),
+       (0, 2), (0, 3), (1, 0), (1, 2), (1, 3), (2, 0), (2, 2), (3, 1), (3, 3); (1, 2, 0)
+       with (0, 2), (1, 0), (1, 2), (2, 0), (2, 2)
+     - I1, I2, I5, I7
+     - GR
+     - GR
+     - GR
+     - none
+   * - I
+     - 7
+     - ve 0 and (za, x2a, zb) with (x2c, x2b): (0, 3, 0) and (0, 3, 1) with (2, 2);
+       (0, 3, 1) and (1, 3, 0) with (1, 1)
+     - I3, I4, I8
+     - GR
+     - GR
+     - none
+     - none
+   * - I
+     - 7
+     - ve 0 and (za, x2a, zb) with (x2c, x2b): (0, 1, 1) and (1, 1, 0) with (0, 1),
+       (0, 3); (0, 1, 1) with (2, 1), (3, 1)
+     - I6, I9
+     - GR
+     - none
+     - GR
+     - none
+   * - A
+     - 8
+     - x2a 0, ve 0, x4 0-4, 6; x2a 1, ve 0
+     - A1, A2, A9, A10
      - GR
      - GR
      - GR
      - none
    * - A
-     - 8, 9
+     - 8
+     - x2a 0, ve 0, x4 9, B; x2a 2, 3, ve 0
+     - A3, A4
      - GR
+     - none
      - GR
+     - none
+   * - A
+     - 9
+     - any
+     - A5 (``addl``)
      - GR
+     - none
+     - GR (bits 21:20)
      - none
    * - A
      - C, D, E
+     - bit 35 0
+     - A6, A7
      - PR
      - GR
+     - GR
+     - PR
+   * - A
+     - C, D, E
+     - bit 35 1
+     - A8
+     - PR
+     - none
      - GR
      - PR
    * - F
-     - 4, 5
+     - 0
+     - x 0, x6 10-12, 14-17, 28, 2C-2F, 34-36, 39-3D
+     - F8, F9
+     - FR
+     - FR
+     - FR
+     - none
+   * - F
+     - 1
+     - x 0, x6 10-12, 14-17, 30-37
+     - F8, F9
+     - FR
+     - FR
+     - FR
+     - none
+   * - F
+     - 0
+     - x 0, x6 18-1C
+     - F10, F11
+     - FR
+     - FR
+     - none
+     - none
+   * - F
+     - 1
+     - x 0, x6 18-1B
+     - F10
+     - FR
+     - FR
+     - none
+     - none
+   * - F
+     - 0, 1
+     - x 1, q 0
+     - F6
+     - FR
+     - FR
+     - FR
+     - PR
+   * - F
+     - 0, 1
+     - x 1, q 1
+     - F7
+     - FR
+     - none
+     - FR
+     - PR
+   * - F
+     - 4
+     - any
+     - F4
      - PR
      - FR
      - FR
      - PR
    * - F
-     - other
-     - FR
-     - FR
-     - FR
-     - FR
-   * - LI (movl)
+     - 5
      - any
+     - F5
+     - PR
+     - FR
+     - none
+     - PR
+   * - F
+     - 8-E
+     - any
+     - F1, F2, F3
+     - FR
+     - FR
+     - FR
+     - FR
+   * - LI
+     - 6
+     - any
+     - X2 (``movl``)
      - GR
-     - none
-     - none
-     - none
-   * - B, LB, other
-     - any
-     - none
      - none
      - none
      - none
 
-A PR field uses the low six bits of its field. With the thread's frame values at the
-time of renaming (sof, sor, rrb_gr, rrb_fr, rrb_pr, bof):
+Every other encoding, every B and LB syllable, and an LI pair whose X syllable has
+another major opcode (X1 and X5, ``break.x``, ``nop.x`` and ``hint.x``) have every
+field none.
+
+With the thread's frame values at the time of renaming (sof, sor, rrb_gr, rrb_fr,
+rrb_pr, bof):
 
 * GR r: r below 32 is unchanged. Otherwise, if r - 32 < 8·sor it first rotates to
   32 + ((r - 32 + rrb_gr) mod 8·sor); the result r' then maps to
@@ -630,9 +1066,13 @@ time of renaming (sof, sor, rrb_gr, rrb_fr, rrb_pr, bof):
 * FR f: f below 32 is unchanged, otherwise 32 + ((f - 32 + rrb_fr) mod 96).
 * PR p: p below 16 is unchanged, otherwise 16 + ((p - 16 + rrb_pr) mod 48).
 
+``out_of_frame`` is set when a field of kind GR holds a value r of 32 + sof or more,
+before renaming. For M34 (``alloc``) field 1 is compared with the sof that the
+instruction sets (bits 19:13) instead of the thread's.
+
 The values are used as given: rrb_gr must be below 8·sor, sor must be at most 12, and
-rrb_fr and bof below 96, rrb_pr below 48; larger values give a result that is defined only by the formula
-above taken modulo the field width.
+rrb_fr and bof below 96, rrb_pr below 48; larger values give a result that is defined
+only by the formula above taken modulo the field width.
 
 Pipeline timing
 ~~~~~~~~~~~~~~~

@@ -174,26 +174,262 @@ class WindowBundle:
 
 # Renaming
 
-def field_kinds(op_class, major):
+# Register files of fields 1 to 4 for each row of the renaming table, one letter
+# a field: G general, F floating-point, P predicate, - none
+FORMAT_KINDS = {
+    "M26": "G---", "M27": "F---", "M22": "G---", "M23": "F---",
+    "M42, M45": "-GG-", "M39, M43, M46": "G-G-", "M31, M33, M36": "G---",
+    "M29, M32, M35, M41": "-G--", "M28, M40, M47": "--G-", "M38": "GGG-",
+    "M20": "-G--", "M21": "-F--", "M34": "G---",
+    "M1": "G-G-", "M2, M16": "GGG-", "M4": "-GG-", "M17": "G-G-", "M19": "GF--",
+    "M3": "G-G-", "M5": "-GG-",
+    "M6": "F-G-", "M7": "FGG-", "M13": "--G-", "M14": "-GG-", "M9": "-FG-",
+    "M11, M12": "FFG-", "M18": "FG--",
+    "M8": "F-G-", "M15": "--G-", "M10": "-FG-",
+    "I29": "G-G-", "I22, I25, I28": "G---", "I20, I21, I23, I26": "-G--", "I15": "GGG-",
+    "I16, I17": "P-GP", "I30": "P--P", "I11, I14": "G-G-", "I12": "GG--", "I13": "G---",
+    "I10": "GGG-", "I1, I2, I5, I7": "GGG-", "I3, I4, I8": "GG--", "I6, I9": "G-G-",
+    "A1, A2, A9, A10": "GGG-", "A3, A4": "G-G-", "A5": "G-G-", "A6, A7": "PGGP", "A8": "P-GP",
+    "F8, F9": "FFF-", "F10, F11": "FF--", "F10": "FF--", "F6": "FFFP", "F7": "F-FP",
+    "F4": "PFFP", "F5": "PF-P", "F1, F2, F3": "FFFF",
+    "X2": "G---",
+}
+KIND_LETTERS = {"-": KIND_NONE, "G": KIND_GR, "F": KIND_FR, "P": KIND_PR}
+NO_KINDS = (KIND_NONE,) * 4
+
+INTEGER_LOADS = {*range(0x00, 0x18), 0x1B, *range(0x20, 0x2C)}
+INTEGER_STORES = {*range(0x30, 0x38), 0x3B}
+FLOAT_LOADS = {*range(0x00, 0x10), 0x1B, *range(0x20, 0x28)}
+FLOAT_STORES = {*range(0x30, 0x34), 0x3B}
+FLOAT_PAIR_LOADS = {0x01, 0x02, 0x03, 0x05, 0x06, 0x07, 0x09, 0x0A, 0x0B, 0x0D, 0x0E, 0x0F,
+                    0x21, 0x22, 0x23, 0x25, 0x26, 0x27}
+LINE_PREFETCHES = {*range(0x2C, 0x30)}
+FLOAT_TRANSFERS = {*range(0x1C, 0x20)}
+
+
+def multimedia_formats():
+    """I major 7 encodings with ve 0, keyed by (za, x2a, zb, x2c, x2b)."""
+    rows = (
+        ("I1, I2, I5, I7", (0, 0, 1),
+         [(x2c, x2b) for x2c in range(4) for x2b in (1, 3)] + [(0, 0), (0, 2), (1, 0)]),
+        ("I1, I2, I5, I7", (1, 0, 0), [(0, 0), (0, 2), (1, 0)]),
+        ("I1, I2, I5, I7", (1, 0, 1), [(0, 0), (0, 2), (1, 0)]),
+        ("I1, I2, I5, I7", (0, 2, 0), [(0, 1), (1, 0), (1, 1), (1, 2), (2, 0), (2, 2), (2, 3)]),
+        ("I1, I2, I5, I7", (0, 2, 1),
+         [(0, 0), (0, 2), (0, 3), (1, 0), (1, 2), (1, 3), (2, 0), (2, 2), (3, 1), (3, 3)]),
+        ("I1, I2, I5, I7", (1, 2, 0), [(0, 2), (1, 0), (1, 2), (2, 0), (2, 2)]),
+        ("I3, I4, I8", (0, 3, 0), [(2, 2)]),
+        ("I3, I4, I8", (0, 3, 1), [(2, 2), (1, 1)]),
+        ("I3, I4, I8", (1, 3, 0), [(1, 1)]),
+        ("I6, I9", (0, 1, 1), [(0, 1), (0, 3), (2, 1), (3, 1)]),
+        ("I6, I9", (1, 1, 0), [(0, 1), (0, 3)]),
+    )
+    formats = {}
+    for name, sizes, extensions in rows:
+        for extension in extensions:
+            formats[sizes + extension] = name
+    return formats
+
+
+MULTIMEDIA_FORMATS = multimedia_formats()
+
+
+def m_format(syllable):
+    major = major_opcode(syllable)
+    x3 = bits(syllable, 35, 33)
+    if major == 0:
+        x6 = bits(syllable, 32, 27)
+        if x3 == 0:
+            return {0x12: "M26", 0x13: "M27"}.get(x6)
+        return {4: "M22", 5: "M22", 6: "M23", 7: "M23"}.get(x3)
+    if major == 1:
+        x6 = bits(syllable, 32, 27)
+        if x3 != 0:
+            return {1: "M20", 3: "M21", 6: "M34"}.get(x3)
+        if x6 in {*range(0x00, 0x07), *range(0x09, 0x10)}:
+            return "M42, M45"
+        if x6 in {*range(0x10, 0x1C), 0x1E, 0x1F}:
+            return "M39, M43, M46"
+        if x6 in (0x21, 0x22, 0x24, 0x25):
+            return "M31, M33, M36"
+        if x6 in (0x29, 0x2A, 0x2C, 0x2D, 0x2E, 0x2F):
+            return "M29, M32, M35, M41"
+        if x6 in range(0x30, 0x35):
+            return "M28, M40, M47"
+        if x6 in (0x38, 0x39):
+            return "M38"
+        return None
+
+    # Read m and x, which are immediate bits in majors 5 and 7
+    m = bits(syllable, 36, 36)
+    x = bits(syllable, 27, 27)
+    x6 = bits(syllable, 35, 30)
+    if major == 4:
+        if x == 0:
+            if x6 in INTEGER_LOADS:
+                return "M2, M16" if m else "M1"
+            if x6 in INTEGER_STORES and m == 0:
+                return "M4"
+            return None
+        if m == 1:
+            return None
+        if x6 in (0x28, 0x2C):
+            return "M1"
+        if x6 in {*range(0x00, 0x0C), 0x20, 0x24}:
+            return "M2, M16"
+        if x6 in (0x30, 0x34):
+            return "M4"
+        if x6 in (0x12, 0x13, 0x16, 0x17):
+            return "M17"
+        if x6 in FLOAT_TRANSFERS:
+            return "M19"
+        return None
+    if major == 5:
+        if x6 in INTEGER_LOADS:
+            return "M3"
+        if x6 in INTEGER_STORES:
+            return "M5"
+        return None
+    if major == 6:
+        if x == 0:
+            if x6 in FLOAT_LOADS:
+                return "M7" if m else "M6"
+            if x6 in LINE_PREFETCHES:
+                return "M14" if m else "M13"
+            if x6 in FLOAT_STORES and m == 0:
+                return "M9"
+            return None
+        if x6 in FLOAT_PAIR_LOADS:
+            return "M11, M12"
+        if x6 in FLOAT_TRANSFERS and m == 0:
+            return "M18"
+        return None
+    if major == 7:
+        if x6 in FLOAT_LOADS:
+            return "M8"
+        if x6 in LINE_PREFETCHES:
+            return "M15"
+        if x6 in FLOAT_STORES:
+            return "M10"
+    return None
+
+
+def i_format(syllable):
+    major = major_opcode(syllable)
+    if major == 0:
+        x3 = bits(syllable, 35, 33)
+        x6 = bits(syllable, 32, 27)
+        if x3 in (1, 3, 7) or (x3 == 0 and x6 == 0x2A):
+            return "I20, I21, I23, I26"
+        if x3 != 0:
+            return None
+        if x6 in (0x10, 0x11, 0x12, 0x14, 0x15, 0x16, 0x18, 0x19, 0x1C, 0x1D):
+            return "I29"
+        if x6 in range(0x30, 0x34):
+            return "I22, I25, I28"
+        return None
+    if major == 4:
+        return "I15"
+    if major == 5:
+        x2x = bits(syllable, 35, 33)
+        if x2x in (0, 1):
+            if bits(syllable, 13, 13) and bits(syllable, 19, 19):
+                return "I30"
+            return "I16, I17"
+        if x2x == 3:
+            return "I13" if bits(syllable, 26, 26) else "I12"
+        return {2: "I11, I14", 7: "I11, I14", 6: "I10"}.get(x2x)
+    if major == 7 and bits(syllable, 32, 32) == 0:
+        key = (bits(syllable, 36, 36), bits(syllable, 35, 34), bits(syllable, 33, 33),
+               bits(syllable, 31, 30), bits(syllable, 29, 28))
+        return MULTIMEDIA_FORMATS.get(key)
+    return None
+
+
+def a_format(syllable):
+    major = major_opcode(syllable)
+    if major == 8:
+        x2a = bits(syllable, 35, 34)
+        x4 = bits(syllable, 32, 29)
+        if bits(syllable, 33, 33):
+            return None
+        if x2a == 1 or (x2a == 0 and x4 in (0, 1, 2, 3, 4, 6)):
+            return "A1, A2, A9, A10"
+        if x2a in (2, 3) or (x2a == 0 and x4 in (0x9, 0xB)):
+            return "A3, A4"
+        return None
+    if major == 9:
+        return "A5"
+    if major in (0xC, 0xD, 0xE):
+        return "A8" if bits(syllable, 35, 35) else "A6, A7"
+    return None
+
+
+def f_format(syllable):
+    major = major_opcode(syllable)
+    if major in (0, 1):
+        x6 = bits(syllable, 32, 27)
+        if bits(syllable, 33, 33):
+            return "F7" if bits(syllable, 36, 36) else "F6"
+        if major == 0:
+            if x6 in {0x10, 0x11, 0x12, *range(0x14, 0x18), 0x28, *range(0x2C, 0x30),
+                      0x34, 0x35, 0x36, *range(0x39, 0x3E)}:
+                return "F8, F9"
+            if x6 in range(0x18, 0x1D):
+                return "F10, F11"
+            return None
+        if x6 in {0x10, 0x11, 0x12, *range(0x14, 0x18), *range(0x30, 0x38)}:
+            return "F8, F9"
+        if x6 in range(0x18, 0x1C):
+            return "F10"
+        return None
+    if major == 4:
+        return "F4"
+    if major == 5:
+        return "F5"
+    if 8 <= major <= 0xE:
+        return "F1, F2, F3"
+    return None
+
+
+def syllable_format(op_class, syllable):
+    """Row of the renaming table that a syllable falls in, or None. For an L and X
+    pair the syllable is the X syllable."""
     if op_class == CLASS_M:
-        if major in (0, 1, 4, 5):
-            return (KIND_GR, KIND_GR, KIND_GR, KIND_NONE)
-        if major in (6, 7):
-            return (KIND_FR, KIND_FR, KIND_GR, KIND_NONE)
-    elif op_class == CLASS_I:
-        if major in (0, 4, 5, 7):
-            return (KIND_GR, KIND_GR, KIND_GR, KIND_NONE)
-    elif op_class == CLASS_A:
-        if major in (8, 9):
-            return (KIND_GR, KIND_GR, KIND_GR, KIND_NONE)
-        return (KIND_PR, KIND_GR, KIND_GR, KIND_PR)
-    elif op_class == CLASS_F:
-        if major in (4, 5):
-            return (KIND_PR, KIND_FR, KIND_FR, KIND_PR)
-        return (KIND_FR, KIND_FR, KIND_FR, KIND_FR)
-    elif op_class == CLASS_LI:
-        return (KIND_GR, KIND_NONE, KIND_NONE, KIND_NONE)
-    return (KIND_NONE, KIND_NONE, KIND_NONE, KIND_NONE)
+        return m_format(syllable)
+    if op_class == CLASS_I:
+        return i_format(syllable)
+    if op_class == CLASS_A:
+        return a_format(syllable)
+    if op_class == CLASS_F:
+        return f_format(syllable)
+    if op_class == CLASS_LI and major_opcode(syllable) == 6:
+        return "X2"
+    return None
+
+
+def field_kinds(op_class, syllable):
+    name = syllable_format(op_class, syllable)
+    if name is None:
+        return NO_KINDS
+    return tuple(KIND_LETTERS[letter] for letter in FORMAT_KINDS[name])
+
+
+def field_values(op_class, syllable):
+    """Fields 1 to 4 before renaming."""
+    values = [bits(syllable, 12, 6), bits(syllable, 19, 13), bits(syllable, 26, 20), bits(syllable, 33, 27)]
+    if syllable_format(op_class, syllable) == "A5":
+        values[2] = bits(syllable, 21, 20)
+    return values
+
+
+def frame_sizes(op_class, syllable, frame):
+    """Frame size that each field is held to for out_of_frame. The r1 of alloc names a
+    register of the frame that the alloc sets up, so it is held to the instruction's sof."""
+    sizes = [frame.sof] * 4
+    if syllable_format(op_class, syllable) == "M34":
+        sizes[0] = bits(syllable, 19, 13)
+    return sizes
 
 
 class FrameValues:
@@ -265,11 +501,11 @@ class Operation:
     def encode(self, frame, split, group):
         """Rename with the given frame values and pack the 160-bit operation."""
         syllable = self.syllable
-        major = major_opcode(syllable)
-        kinds = field_kinds(self.op_class, major)
-        raw = [bits(syllable, 12, 6), bits(syllable, 19, 13), bits(syllable, 26, 20), bits(syllable, 33, 27)]
+        kinds = field_kinds(self.op_class, syllable)
+        raw = field_values(self.op_class, syllable)
+        sizes = frame_sizes(self.op_class, syllable, frame)
         renamed = [rename_field(kinds[k], raw[k], frame) for k in range(4)]
-        out_of_frame = any(kinds[k] == KIND_GR and raw[k] >= 32 + frame.sof for k in range(4))
+        out_of_frame = any(kinds[k] == KIND_GR and raw[k] >= 32 + sizes[k] for k in range(4))
         value = syllable
         value |= self.extension << 41
         for k in range(4):

@@ -7,9 +7,9 @@ import unittest
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from idu_model import (  # noqa: E402
-    CLASS_A, CLASS_B, CLASS_I, CLASS_LB, CLASS_LI, CLASS_M, FrameValues, IduModel, KIND_FR,
-    KIND_GR, KIND_NONE, KIND_PR, Operation, WindowBundle, decode_operation, form_group,
-    make_bundle, predecode, rename_fr, rename_gr, rename_pr,
+    CLASS_A, CLASS_B, CLASS_F, CLASS_I, CLASS_LB, CLASS_LI, CLASS_M, FORMAT_KINDS, FrameValues, IduModel,
+    KIND_FR, KIND_GR, KIND_NONE, KIND_PR, Operation, WindowBundle, decode_operation, form_group,
+    make_bundle, predecode, rename_fr, rename_gr, rename_pr, syllable_format,
 )
 
 
@@ -219,15 +219,158 @@ class Renaming(unittest.TestCase):
         self.assertEqual(fields["out_of_frame"], 1)
 
     def test_memory_float_load(self):
-        operation = Operation(syllable=syllable(0x6, 40, 33, 70, 99), op_class=CLASS_M)
+        # ldfpd f40, f33 = [r70] (M11), then with r72, the first register beyond 32 + sof
+        operation = Operation(syllable=syllable(0x6, 40, 33, 70, extra=0x03 << 30 | 1 << 27), op_class=CLASS_M)
         fields = decode_operation(operation.encode(self.frame, split=False, group=0))
         self.assertEqual(fields["kinds"], (KIND_FR, KIND_FR, KIND_GR, KIND_NONE))
         self.assertEqual((fields["reg1"], fields["reg2"], fields["reg3"], fields["reg4"]), (47, 40, 80, 0))
         self.assertEqual(fields["out_of_frame"], 0)
-        operation.syllable = syllable(0x6, 40, 33, 72)
+        operation.syllable = syllable(0x6, 40, 33, 72, extra=0x03 << 30 | 1 << 27)
         fields = decode_operation(operation.encode(self.frame, split=False, group=0))
         self.assertEqual(fields["out_of_frame"], 1)
 
+
+def x3_x6(x3, x6):
+    return x3 << 33 | x6 << 27
+
+
+def m_x_x6(m, x, x6):
+    return m << 36 | x6 << 30 | x << 27
+
+
+def multimedia(za, x2a, zb, x2c, x2b):
+    return za << 36 | x2a << 34 | zb << 33 | x2c << 30 | x2b << 28
+
+
+# Syllables of each row of the renaming table and of unlisted encodings, with the
+# kinds, renamed fields 1 to 4 and out_of_frame under FormatDecode.frame
+FORMAT_CASES = (
+    # Fixed syllables
+    (CLASS_M, 0x0C708046200, "M18", "FG--", (8, 45, 0, 0), 0),             # setf.sig f8 = r35
+    (CLASS_M, 0x0D082144A00, "M7", "FGG-", (45, 44, 43, 0), 0),            # ldfs f40 = [r33], r34
+    (CLASS_M, 0x08708064900, "M19", "GF--", (46, 55, 0, 0), 0),            # getf.sig r36 = f50
+    (CLASS_M, 0x02600050000, "M21", "-F--", (0, 45, 0, 0), 0),             # chk.s f40, target
+    (CLASS_F, 0x002A0A12200, "F6", "FFFP", (8, 9, 10, 27), 0),             # frcpa f8, p20 = f9, f10
+    (CLASS_I, 0x0A09A80C480, "I16, I17", "P-GP", (25, 0, 50, 26), 0),      # tbit.z p18, p19 = r40, 3
+    (CLASS_A, 0x12005600A00, "A5", "G-G-", (50, 0, 2, 0), 0),              # addl r40 = 0x150000, r2
+    (CLASS_I, 0x00194100380, "I22, I25, I28", "G---", (14, 0, 0, 0), 0),   # mov r14 = ar.lc
+    (CLASS_M, 0x0A0C2180880, "M3", "G-G-", (44, 0, 43, 0), 0),             # ld8 r34 = [r33], 64
+
+    # M majors 0 and 1
+    (CLASS_M, syllable(0, 33, extra=x3_x6(0, 0x12)), "M26", "G---", (43, 0, 0, 0), 0),
+    (CLASS_M, syllable(0, 100, extra=x3_x6(0, 0x13)), "M27", "F---", (105, 0, 0, 0), 0),
+    (CLASS_M, syllable(0, 60, 50, 7, extra=4 << 33), "M22", "G---", (70, 0, 0, 0), 1),
+    (CLASS_M, syllable(0, 40, 50, extra=6 << 33), "M23", "F---", (45, 0, 0, 0), 0),
+    (CLASS_M, syllable(1, 0, 40, 41, extra=x3_x6(0, 0x0E)), "M42, M45", "-GG-", (0, 50, 51, 0), 0),
+    (CLASS_M, syllable(1, 0, 42, 43, extra=x3_x6(0, 0x0B)), "M42, M45", "-GG-", (0, 52, 53, 0), 0),
+    (CLASS_M, syllable(1, 42, 0, 43, extra=x3_x6(0, 0x17)), "M39, M43, M46", "G-G-", (52, 0, 53, 0), 0),
+    (CLASS_M, syllable(1, 44, 0, 66, extra=x3_x6(0, 0x25)), "M31, M33, M36", "G---", (54, 0, 0, 0), 0),
+    (CLASS_M, syllable(1, 0, 45, extra=x3_x6(0, 0x2D)), "M29, M32, M35, M41", "-G--", (0, 55, 0, 0), 0),
+    (CLASS_M, syllable(1, 0, 3, 46, extra=x3_x6(0, 0x31)), "M28, M40, M47", "--G-", (0, 0, 56, 0), 0),
+    (CLASS_M, syllable(1, 47, 48, 49, extra=x3_x6(0, 0x39)), "M38", "GGG-", (57, 58, 59, 0), 0),
+    (CLASS_M, syllable(1, 120, 50, extra=1 << 33), "M20", "-G--", (0, 60, 0, 0), 0),
+    (CLASS_M, syllable(1, 0, 40, extra=3 << 33), "M21", "-F--", (0, 45, 0, 0), 0),
+
+    # Alloc, whose r1 is held to the sof in bits 19:13
+    (CLASS_M, syllable(1, 60, 30, 20, extra=6 << 33 | 2 << 27), "M34", "G---", (70, 0, 0, 0), 0),
+    (CLASS_M, syllable(1, 45, 8, 4, extra=6 << 33 | 1 << 27), "M34", "G---", (55, 0, 0, 0), 1),
+    (CLASS_M, syllable(1, 40, 8, 4, extra=6 << 33 | 1 << 27), "M34", "G---", (50, 0, 0, 0), 1),
+    (CLASS_M, syllable(1, 39, 8, 4, extra=6 << 33 | 1 << 27), "M34", "G---", (49, 0, 0, 0), 0),
+
+    # M majors 4 to 7
+    (CLASS_M, syllable(4, 33, 0, 34, extra=m_x_x6(0, 0, 0x14)), "M1", "G-G-", (43, 0, 44, 0), 0),
+    (CLASS_M, syllable(4, 35, 0, 36, extra=m_x_x6(0, 1, 0x2C)), "M1", "G-G-", (45, 0, 46, 0), 0),
+    (CLASS_M, syllable(4, 37, 38, 39, extra=m_x_x6(1, 0, 0x2B)), "M2, M16", "GGG-", (47, 48, 49, 0), 0),
+    (CLASS_M, syllable(4, 40, 41, 42, extra=m_x_x6(0, 1, 0x24)), "M2, M16", "GGG-", (50, 51, 52, 0), 0),
+    (CLASS_M, syllable(4, 0, 43, 44, extra=m_x_x6(0, 0, 0x3B)), "M4", "-GG-", (0, 53, 54, 0), 0),
+    (CLASS_M, syllable(4, 0, 45, 46, extra=m_x_x6(0, 1, 0x30)), "M4", "-GG-", (0, 55, 56, 0), 0),
+    (CLASS_M, syllable(4, 47, 2, 48, extra=m_x_x6(0, 1, 0x16)), "M17", "G-G-", (57, 0, 58, 0), 0),
+    (CLASS_M, syllable(5, 90, 49, 50, extra=0x34 << 30), "M5", "-GG-", (0, 59, 60, 0), 0),
+    (CLASS_M, syllable(6, 96, 0, 51, extra=m_x_x6(0, 0, 0x1B)), "M6", "F-G-", (101, 0, 61, 0), 0),
+    (CLASS_M, syllable(6, 0, 0, 32, extra=m_x_x6(0, 0, 0x2F)), "M13", "--G-", (0, 0, 42, 0), 0),
+    (CLASS_M, syllable(6, 0, 33, 34, extra=m_x_x6(1, 0, 0x2E)), "M14", "-GG-", (0, 43, 44, 0), 0),
+    (CLASS_M, syllable(6, 0, 110, 35, extra=m_x_x6(0, 0, 0x3B)), "M9", "-FG-", (0, 115, 45, 0), 0),
+    (CLASS_M, syllable(6, 36, 37, 38, extra=m_x_x6(0, 1, 0x27)), "M11, M12", "FFG-", (41, 42, 48, 0), 0),
+    (CLASS_M, syllable(6, 40, 41, 39, extra=m_x_x6(1, 1, 0x0D)), "M11, M12", "FFG-", (45, 46, 49, 0), 0),
+    (CLASS_M, syllable(7, 60, 99, 40, extra=0x20 << 30), "M8", "F-G-", (65, 0, 50, 0), 0),
+    (CLASS_M, syllable(7, 0, 99, 41, extra=0x2D << 30), "M15", "--G-", (0, 0, 51, 0), 0),
+    (CLASS_M, syllable(7, 99, 61, 42, extra=0x3B << 30), "M10", "-FG-", (0, 66, 52, 0), 0),
+
+    # I unit
+    (CLASS_I, syllable(0, 43, 0, 44, extra=x3_x6(0, 0x1D)), "I29", "G-G-", (53, 0, 54, 0), 0),
+    (CLASS_I, syllable(0, 45, extra=x3_x6(0, 0x33)), "I22, I25, I28", "G---", (55, 0, 0, 0), 0),
+    (CLASS_I, syllable(0, 0, 46, 66, extra=x3_x6(0, 0x2A)), "I20, I21, I23, I26", "-G--", (0, 56, 0, 0), 0),
+    (CLASS_I, syllable(0, 127, 47, extra=3 << 33), "I20, I21, I23, I26", "-G--", (0, 57, 0, 0), 0),
+    (CLASS_I, syllable(4, 48, 49, 50), "I15", "GGG-", (58, 59, 60, 0), 0),
+    (CLASS_I, syllable(5, 16, 1, 51, 17, extra=1 << 33), "I16, I17", "P-GP", (23, 0, 61, 24), 0),
+    (CLASS_I, syllable(5, 56, 0, 0, 57, extra=1 << 19 | 1 << 13), "I30", "P--P", (63, 0, 0, 16), 0),
+    (CLASS_I, syllable(5, 32, 0, 33, extra=2 << 33 | 10 << 27 | 5 << 14), "I11, I14", "G-G-", (42, 0, 43, 0), 0),
+    (CLASS_I, syllable(5, 34, 0, 35, extra=7 << 33 | 3 << 14), "I11, I14", "G-G-", (44, 0, 45, 0), 0),
+    (CLASS_I, syllable(5, 36, 37, 20, extra=3 << 33), "I12", "GG--", (46, 47, 0, 0), 0),
+    (CLASS_I, syllable(5, 38, 100, 0x45, extra=3 << 33), "I13", "G---", (48, 0, 0, 0), 0),
+    (CLASS_I, syllable(5, 39, 40, 41, 30, extra=6 << 33), "I10", "GGG-", (49, 50, 51, 0), 0),
+    (CLASS_I, syllable(7, 42, 43, 44, extra=multimedia(0, 0, 1, 3, 3)), "I1, I2, I5, I7", "GGG-", (52, 53, 54, 0), 0),
+    (CLASS_I, syllable(7, 45, 46, 47, extra=multimedia(0, 2, 0, 2, 3)), "I1, I2, I5, I7", "GGG-", (55, 56, 57, 0), 0),
+    (CLASS_I, syllable(7, 48, 49, 5, extra=multimedia(0, 3, 0, 2, 2)), "I3, I4, I8", "GG--", (58, 59, 0, 0), 0),
+    (CLASS_I, syllable(7, 50, 22, 51, extra=multimedia(1, 1, 0, 0, 1)), "I6, I9", "G-G-", (60, 0, 61, 0), 0),
+
+    # A unit
+    (CLASS_A, syllable(8, 33, 34, 35, extra=4 << 29 | 2 << 27), "A1, A2, A9, A10", "GGG-", (43, 44, 45, 0), 0),
+    (CLASS_A, syllable(8, 36, 37, 38, extra=1 << 34), "A1, A2, A9, A10", "GGG-", (46, 47, 48, 0), 0),
+    (CLASS_A, syllable(8, 39, 127, 40, extra=0xB << 29), "A3, A4", "G-G-", (49, 0, 50, 0), 0),
+    (CLASS_A, syllable(8, 41, 127, 42, extra=3 << 34), "A3, A4", "G-G-", (51, 0, 52, 0), 0),
+    (CLASS_A, syllable(9, 51, 0x7F, 0x7F), "A5", "G-G-", (61, 0, 3, 0), 0),
+    (CLASS_A, syllable(0xC, 20, 44, 45, 21), "A6, A7", "PGGP", (27, 54, 55, 28), 0),
+    (CLASS_A, syllable(0xD, 22, 0, 46, 23, extra=1 << 36), "A6, A7", "PGGP", (29, 0, 56, 30), 0),
+    (CLASS_A, syllable(0xD, 24, 100, 47, 25, extra=3 << 34), "A8", "P-GP", (31, 0, 57, 32), 0),
+
+    # F unit
+    (CLASS_F, syllable(0, 32, 33, 34, 0x2C), "F8, F9", "FFF-", (37, 38, 39, 0), 0),
+    (CLASS_F, syllable(1, 35, 36, 37, 0x30), "F8, F9", "FFF-", (40, 41, 42, 0), 0),
+    (CLASS_F, syllable(0, 38, 39, 0, 0x1B), "F10, F11", "FF--", (43, 44, 0, 0), 0),
+    (CLASS_F, syllable(1, 40, 41, 0, 0x1A), "F10", "FF--", (45, 46, 0, 0), 0),
+    (CLASS_F, syllable(1, 42, 0, 43, 44, extra=1 << 36 | 1 << 33), "F7", "F-FP", (47, 0, 48, 51), 0),
+    (CLASS_F, syllable(4, 16, 45, 46, 17), "F4", "PFFP", (23, 50, 51, 24), 0),
+    (CLASS_F, syllable(5, 18, 47, 0x7F, 19), "F5", "PF-P", (25, 52, 0, 26), 0),
+    (CLASS_F, syllable(0xE, 48, 49, 50, 51), "F1, F2, F3", "FFFF", (53, 54, 55, 56), 0),
+
+    # Long pairs, by their X syllable
+    (CLASS_LI, syllable(6, 52), "X2", "G---", (62, 0, 0, 0), 1),
+    (CLASS_LI, syllable(0, 60, extra=x3_x6(0, 0x01)), None, "----", (0, 0, 0, 0), 0),
+    (CLASS_LB, syllable(0xC, 40, 41, 42), None, "----", (0, 0, 0, 0), 0),
+
+    # Encodings that the table does not list
+    (CLASS_M, syllable(0, 60, 61, 62, extra=x3_x6(0, 0x01)), None, "----", (0, 0, 0, 0), 0),
+    (CLASS_M, syllable(4, 60, 61, 62, extra=m_x_x6(1, 1, 0x03)), None, "----", (0, 0, 0, 0), 0),
+    (CLASS_M, syllable(6, 60, 61, 62, extra=m_x_x6(0, 1, 0x0C)), None, "----", (0, 0, 0, 0), 0),
+    (CLASS_I, syllable(7, 60, 61, 62, extra=multimedia(0, 0, 1, 0, 2) | 1 << 32), None, "----", (0, 0, 0, 0), 0),
+    (CLASS_I, syllable(7, 60, 61, 62, extra=multimedia(0, 2, 0, 0, 0)), None, "----", (0, 0, 0, 0), 0),
+    (CLASS_A, syllable(8, 60, 61, 62, extra=2 << 34 | 1 << 33), None, "----", (0, 0, 0, 0), 0),
+    (CLASS_A, syllable(8, 60, 61, 62, extra=5 << 29), None, "----", (0, 0, 0, 0), 0),
+    (CLASS_F, syllable(1, 60, 61, 62, 0x28), None, "----", (0, 0, 0, 0), 0),
+    (CLASS_F, syllable(1, 60, 61, 62, 0x1C), None, "----", (0, 0, 0, 0), 0),
+    (CLASS_B, syllable(4, 60, 61, 62), None, "----", (0, 0, 0, 0), 0),
+)
+
+
+class FormatDecode(unittest.TestCase):
+    # With sor 0 a stacked GR moves by bof, an FR by rrb_fr and a PR by rrb_pr
+    frame = FrameValues(sof=20, sol=10, sor=0, rrb_gr=0, rrb_fr=5, rrb_pr=7, bof=10)
+
+    def test_rows(self):
+        letters = "-GFP"
+        for op_class, value, row, kinds, registers, out_of_frame in FORMAT_CASES:
+            with self.subTest(syllable="%011x" % value, row=row):
+                fields = decode_operation(Operation(syllable=value, op_class=op_class).encode(
+                    self.frame, split=False, group=0))
+                self.assertEqual(syllable_format(op_class, value), row)
+                self.assertEqual("".join(letters[kind] for kind in fields["kinds"]), kinds)
+                self.assertEqual((fields["reg1"], fields["reg2"], fields["reg3"], fields["reg4"]), registers)
+                self.assertEqual(fields["out_of_frame"], out_of_frame)
+
+    def test_every_row(self):
+        rows = {row for _, _, row, _, _, _ in FORMAT_CASES}
+        self.assertEqual(sorted(set(FORMAT_KINDS) - rows), [])
 
 def idle_inputs():
     return {"rst_n": 1, "fill_valid": 0, "iss_ready": [1] * 11}

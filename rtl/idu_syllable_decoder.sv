@@ -47,7 +47,6 @@ module idu_syllable_decoder
 
   assign own_syllable = d1_syllables[LANE*SYLLABLE_W +: SYLLABLE_W];
   assign lane_class = d1_lane_class[LANE*CLASS_W +: CLASS_W];
-  assign major = own_syllable[40:37];
 
   if (PAIR_LANE) begin : g_pair
     logic pair;
@@ -60,59 +59,390 @@ module idu_syllable_decoder
     assign extension = '0;
   end
 
+  // Split the opcode extension fields
+  logic [2:0] x3;
+  logic [5:0] x6_low;
+  logic [5:0] x6_high;
+  logic       bit_m;
+  logic       bit_x;
+  logic [1:0] x2a;
+  logic [3:0] x4;
+  logic [4:0] multimedia;
+  logic [3:0] pair_x2;
+
+  assign major = syllable[40:37];
+  assign x3 = syllable[35:33];
+  assign x6_low = syllable[32:27];
+  assign x6_high = syllable[35:30];
+  assign bit_m = syllable[36];
+  assign bit_x = syllable[27];
+  assign x2a = syllable[35:34];
+  assign x4 = syllable[32:29];
+  assign multimedia = {syllable[36:33], syllable[32]};
+  assign pair_x2 = syllable[31:28];
+
+  // Sort the load and store opcodes
+  logic integer_load;
+  logic integer_store;
+  logic float_load;
+  logic float_pair;
+  logic float_store;
+  logic line_prefetch;
+
+  assign integer_load = (x6_high <= 6'h17) | (x6_high == 6'h1B) | ((x6_high >= 6'h20) & (x6_high <= 6'h2B));
+  assign integer_store = ((x6_high >= 6'h30) & (x6_high <= 6'h37)) | (x6_high == 6'h3B);
+  assign float_load = (x6_high <= 6'h0F) | (x6_high == 6'h1B) | ((x6_high >= 6'h20) & (x6_high <= 6'h27));
+  assign float_pair = (x6_high[1:0] != 2'd0) & ((x6_high <= 6'h0F) | ((x6_high >= 6'h20) & (x6_high <= 6'h27)));
+  assign float_store = ((x6_high >= 6'h30) & (x6_high <= 6'h33)) | (x6_high == 6'h3B);
+  assign line_prefetch = (x6_high >= 6'h2C) & (x6_high <= 6'h2F);
+
   // Find the register file of each field
+  // The format comes from the major opcode and its extension bits. An encoding that
+  // no format takes leaves every field none.
   logic [1:0] kind [4];
+  logic       allocate;
+  logic       short_base;
 
   always_comb begin
     for (int field = 0; field < 4; field++) begin
       kind[field] = KIND_NONE;
     end
+    allocate = 1'b0;
+    short_base = 1'b0;
     case (lane_class)
       CLASS_M: begin
-        if ((major == 4'h0) | (major == 4'h1) | (major == 4'h4) | (major == 4'h5)) begin
-          kind[0] = KIND_GR;
-          kind[1] = KIND_GR;
-          kind[2] = KIND_GR;
-        end else if ((major == 4'h6) | (major == 4'h7)) begin
-          kind[0] = KIND_FR;
-          kind[1] = KIND_FR;
-          kind[2] = KIND_GR;
-        end
+        case (major)
+          4'h0: begin
+            if ((x3 == 3'd0) & (x6_low == 6'h12)) begin
+              kind[0] = KIND_GR;
+            end
+            if ((x3 == 3'd0) & (x6_low == 6'h13)) begin
+              kind[0] = KIND_FR;
+            end
+            if ((x3 == 3'd4) | (x3 == 3'd5)) begin
+              kind[0] = KIND_GR;
+            end
+            if ((x3 == 3'd6) | (x3 == 3'd7)) begin
+              kind[0] = KIND_FR;
+            end
+          end
+          4'h1: begin
+            if (x3 == 3'd0) begin
+              if ((x6_low <= 6'h06) | ((x6_low >= 6'h09) & (x6_low <= 6'h0F))) begin
+                kind[1] = KIND_GR;
+                kind[2] = KIND_GR;
+              end
+              if (((x6_low >= 6'h10) & (x6_low <= 6'h1B)) | (x6_low == 6'h1E) | (x6_low == 6'h1F)) begin
+                kind[0] = KIND_GR;
+                kind[2] = KIND_GR;
+              end
+              if ((x6_low == 6'h21) | (x6_low == 6'h22) | (x6_low == 6'h24) | (x6_low == 6'h25)) begin
+                kind[0] = KIND_GR;
+              end
+              if ((x6_low == 6'h29) | (x6_low == 6'h2A) | ((x6_low >= 6'h2C) & (x6_low <= 6'h2F))) begin
+                kind[1] = KIND_GR;
+              end
+              if ((x6_low >= 6'h30) & (x6_low <= 6'h34)) begin
+                kind[2] = KIND_GR;
+              end
+              if ((x6_low == 6'h38) | (x6_low == 6'h39)) begin
+                kind[0] = KIND_GR;
+                kind[1] = KIND_GR;
+                kind[2] = KIND_GR;
+              end
+            end
+            if (x3 == 3'd1) begin
+              kind[1] = KIND_GR;
+            end
+            if (x3 == 3'd3) begin
+              kind[1] = KIND_FR;
+            end
+            if (x3 == 3'd6) begin
+              kind[0] = KIND_GR;
+              allocate = 1'b1;
+            end
+          end
+          4'h4: begin
+            if (~bit_x & integer_load) begin
+              kind[0] = KIND_GR;
+              kind[1] = bit_m ? KIND_GR : KIND_NONE;
+              kind[2] = KIND_GR;
+            end
+            if (~bit_x & ~bit_m & integer_store) begin
+              kind[1] = KIND_GR;
+              kind[2] = KIND_GR;
+            end
+            if (bit_x & ~bit_m) begin
+              if ((x6_high <= 6'h0B) | (x6_high == 6'h20) | (x6_high == 6'h24)) begin
+                kind[0] = KIND_GR;
+                kind[1] = KIND_GR;
+                kind[2] = KIND_GR;
+              end
+              if ((x6_high == 6'h12) | (x6_high == 6'h13) | (x6_high == 6'h16) | (x6_high == 6'h17) | (x6_high == 6'h28) | (x6_high == 6'h2C)) begin
+                kind[0] = KIND_GR;
+                kind[2] = KIND_GR;
+              end
+              if ((x6_high >= 6'h1C) & (x6_high <= 6'h1F)) begin
+                kind[0] = KIND_GR;
+                kind[1] = KIND_FR;
+              end
+              if ((x6_high == 6'h30) | (x6_high == 6'h34)) begin
+                kind[1] = KIND_GR;
+                kind[2] = KIND_GR;
+              end
+            end
+          end
+          4'h5: begin
+            if (integer_load) begin
+              kind[0] = KIND_GR;
+              kind[2] = KIND_GR;
+            end
+            if (integer_store) begin
+              kind[1] = KIND_GR;
+              kind[2] = KIND_GR;
+            end
+          end
+          4'h6: begin
+            if (~bit_x & float_load) begin
+              kind[0] = KIND_FR;
+              kind[1] = bit_m ? KIND_GR : KIND_NONE;
+              kind[2] = KIND_GR;
+            end
+            if (~bit_x & line_prefetch) begin
+              kind[1] = bit_m ? KIND_GR : KIND_NONE;
+              kind[2] = KIND_GR;
+            end
+            if (~bit_x & ~bit_m & float_store) begin
+              kind[1] = KIND_FR;
+              kind[2] = KIND_GR;
+            end
+            if (bit_x & float_pair) begin
+              kind[0] = KIND_FR;
+              kind[1] = KIND_FR;
+              kind[2] = KIND_GR;
+            end
+            if (bit_x & ~bit_m & (x6_high >= 6'h1C) & (x6_high <= 6'h1F)) begin
+              kind[0] = KIND_FR;
+              kind[1] = KIND_GR;
+            end
+          end
+          4'h7: begin
+            if (float_load) begin
+              kind[0] = KIND_FR;
+              kind[2] = KIND_GR;
+            end
+            if (line_prefetch) begin
+              kind[2] = KIND_GR;
+            end
+            if (float_store) begin
+              kind[1] = KIND_FR;
+              kind[2] = KIND_GR;
+            end
+          end
+          default: begin
+          end
+        endcase
       end
       CLASS_I: begin
-        if ((major == 4'h0) | (major == 4'h4) | (major == 4'h5) | (major == 4'h7)) begin
-          kind[0] = KIND_GR;
-          kind[1] = KIND_GR;
-          kind[2] = KIND_GR;
-        end
+        case (major)
+          4'h0: begin
+            if ((x3 == 3'd0) & (((x6_low >= 6'h10) & (x6_low <= 6'h1D) & (x6_low[1:0] != 2'd3) & (x6_low != 6'h1A)) | ((x6_low >= 6'h30) & (x6_low <= 6'h33)))) begin
+              kind[0] = KIND_GR;
+            end
+            if ((x3 == 3'd0) & (x6_low >= 6'h10) & (x6_low <= 6'h1D) & (x6_low[1:0] != 2'd3) & (x6_low != 6'h1A)) begin
+              kind[2] = KIND_GR;
+            end
+            if (((x3 == 3'd0) & (x6_low == 6'h2A)) | (x3 == 3'd1) | (x3 == 3'd3) | (x3 == 3'd7)) begin
+              kind[1] = KIND_GR;
+            end
+          end
+          4'h4: begin
+            kind[0] = KIND_GR;
+            kind[1] = KIND_GR;
+            kind[2] = KIND_GR;
+          end
+          4'h5: begin
+            case (x3)
+              3'd0, 3'd1: begin
+                kind[0] = KIND_PR;
+                kind[2] = (syllable[13] & syllable[19]) ? KIND_NONE : KIND_GR;
+                kind[3] = KIND_PR;
+              end
+              3'd2, 3'd7: begin
+                kind[0] = KIND_GR;
+                kind[2] = KIND_GR;
+              end
+              3'd3: begin
+                kind[0] = KIND_GR;
+                kind[1] = syllable[26] ? KIND_NONE : KIND_GR;
+              end
+              3'd6: begin
+                kind[0] = KIND_GR;
+                kind[1] = KIND_GR;
+                kind[2] = KIND_GR;
+              end
+              default: begin
+              end
+            endcase
+          end
+          4'h7: begin
+            // Multimedia formats, by za, x2a, zb and ve, then by x2c and x2b
+            case (multimedia)
+              5'b00010: begin
+                if ((pair_x2[0] == 1'b1) | (pair_x2 == 4'h0) | (pair_x2 == 4'h2) | (pair_x2 == 4'h4)) begin
+                  kind[0] = KIND_GR;
+                  kind[1] = KIND_GR;
+                  kind[2] = KIND_GR;
+                end
+              end
+              5'b10000, 5'b10010: begin
+                if ((pair_x2 == 4'h0) | (pair_x2 == 4'h2) | (pair_x2 == 4'h4)) begin
+                  kind[0] = KIND_GR;
+                  kind[1] = KIND_GR;
+                  kind[2] = KIND_GR;
+                end
+              end
+              5'b01000: begin
+                if (pair_x2 inside {4'h1, 4'h4, 4'h5, 4'h6, 4'h8, 4'hA, 4'hB}) begin
+                  kind[0] = KIND_GR;
+                  kind[1] = KIND_GR;
+                  kind[2] = KIND_GR;
+                end
+              end
+              5'b01010: begin
+                if (pair_x2 inside {4'h0, 4'h2, 4'h3, 4'h4, 4'h6, 4'h7, 4'h8, 4'hA, 4'hD, 4'hF}) begin
+                  kind[0] = KIND_GR;
+                  kind[1] = KIND_GR;
+                  kind[2] = KIND_GR;
+                end
+              end
+              5'b11000: begin
+                if (pair_x2 inside {4'h2, 4'h4, 4'h6, 4'h8, 4'hA}) begin
+                  kind[0] = KIND_GR;
+                  kind[1] = KIND_GR;
+                  kind[2] = KIND_GR;
+                end
+              end
+              5'b01100: begin
+                if (pair_x2 == 4'hA) begin
+                  kind[0] = KIND_GR;
+                  kind[1] = KIND_GR;
+                end
+              end
+              5'b01110: begin
+                if ((pair_x2 == 4'hA) | (pair_x2 == 4'h5)) begin
+                  kind[0] = KIND_GR;
+                  kind[1] = KIND_GR;
+                end
+              end
+              5'b11100: begin
+                if (pair_x2 == 4'h5) begin
+                  kind[0] = KIND_GR;
+                  kind[1] = KIND_GR;
+                end
+              end
+              5'b00110: begin
+                if (pair_x2 inside {4'h1, 4'h3, 4'h9, 4'hD}) begin
+                  kind[0] = KIND_GR;
+                  kind[2] = KIND_GR;
+                end
+              end
+              5'b10100: begin
+                if ((pair_x2 == 4'h1) | (pair_x2 == 4'h3)) begin
+                  kind[0] = KIND_GR;
+                  kind[2] = KIND_GR;
+                end
+              end
+              default: begin
+              end
+            endcase
+          end
+          default: begin
+          end
+        endcase
       end
       CLASS_A: begin
-        if ((major == 4'h8) | (major == 4'h9)) begin
-          kind[0] = KIND_GR;
-          kind[1] = KIND_GR;
-          kind[2] = KIND_GR;
-        end else if ((major == 4'hC) | (major == 4'hD) | (major == 4'hE)) begin
-          kind[0] = KIND_PR;
-          kind[1] = KIND_GR;
-          kind[2] = KIND_GR;
-          kind[3] = KIND_PR;
-        end
+        case (major)
+          4'h8: begin
+            if ((x2a == 2'd0) & ~syllable[33] & ((x4 <= 4'h4) | (x4 == 4'h6))) begin
+              kind[0] = KIND_GR;
+              kind[1] = KIND_GR;
+              kind[2] = KIND_GR;
+            end
+            if ((x2a == 2'd1) & ~syllable[33]) begin
+              kind[0] = KIND_GR;
+              kind[1] = KIND_GR;
+              kind[2] = KIND_GR;
+            end
+            if ((x2a == 2'd0) & ~syllable[33] & ((x4 == 4'h9) | (x4 == 4'hB))) begin
+              kind[0] = KIND_GR;
+              kind[2] = KIND_GR;
+            end
+            if (x2a[1] & ~syllable[33]) begin
+              kind[0] = KIND_GR;
+              kind[2] = KIND_GR;
+            end
+          end
+          4'h9: begin
+            kind[0] = KIND_GR;
+            kind[2] = KIND_GR;
+            short_base = 1'b1;
+          end
+          4'hC, 4'hD, 4'hE: begin
+            kind[0] = KIND_PR;
+            kind[1] = syllable[35] ? KIND_NONE : KIND_GR;
+            kind[2] = KIND_GR;
+            kind[3] = KIND_PR;
+          end
+          default: begin
+          end
+        endcase
       end
       CLASS_F: begin
-        if ((major == 4'h4) | (major == 4'h5)) begin
-          kind[0] = KIND_PR;
-          kind[1] = KIND_FR;
-          kind[2] = KIND_FR;
-          kind[3] = KIND_PR;
-        end else begin
-          kind[0] = KIND_FR;
-          kind[1] = KIND_FR;
-          kind[2] = KIND_FR;
-          kind[3] = KIND_FR;
-        end
+        case (major)
+          4'h0, 4'h1: begin
+            if (syllable[33]) begin
+              kind[0] = KIND_FR;
+              kind[1] = syllable[36] ? KIND_NONE : KIND_FR;
+              kind[2] = KIND_FR;
+              kind[3] = KIND_PR;
+            end else if ((x6_low >= 6'h10) & (x6_low <= 6'h17) & (x6_low != 6'h13)) begin
+              kind[0] = KIND_FR;
+              kind[1] = KIND_FR;
+              kind[2] = KIND_FR;
+            end else if (major[0] & (x6_low >= 6'h30) & (x6_low <= 6'h37)) begin
+              kind[0] = KIND_FR;
+              kind[1] = KIND_FR;
+              kind[2] = KIND_FR;
+            end else if (~major[0] & ((x6_low == 6'h28) | ((x6_low >= 6'h2C) & (x6_low <= 6'h2F)) | ((x6_low >= 6'h34) & (x6_low <= 6'h36)) | ((x6_low >= 6'h39) & (x6_low <= 6'h3D)))) begin
+              kind[0] = KIND_FR;
+              kind[1] = KIND_FR;
+              kind[2] = KIND_FR;
+            end else if (((x6_low >= 6'h18) & (x6_low <= 6'h1B)) | (~major[0] & (x6_low == 6'h1C))) begin
+              kind[0] = KIND_FR;
+              kind[1] = KIND_FR;
+            end
+          end
+          4'h4, 4'h5: begin
+            kind[0] = KIND_PR;
+            kind[1] = KIND_FR;
+            kind[2] = major[0] ? KIND_NONE : KIND_FR;
+            kind[3] = KIND_PR;
+          end
+          4'h8, 4'h9, 4'hA, 4'hB, 4'hC, 4'hD, 4'hE: begin
+            kind[0] = KIND_FR;
+            kind[1] = KIND_FR;
+            kind[2] = KIND_FR;
+            kind[3] = KIND_FR;
+          end
+          default: begin
+          end
+        endcase
       end
       CLASS_LI: begin
-        kind[0] = KIND_GR;
+        if (major == 4'h6) begin
+          kind[0] = KIND_GR;
+        end
       end
       default: begin
       end
@@ -194,10 +524,17 @@ module idu_syllable_decoder
   logic [6:0] field [4];
   logic [6:0] renamed [4];
   logic [3:0] beyond_frame;
+  logic [6:0] frame_size [4];
+
+  // Check alloc's target against the frame that alloc makes
+  assign frame_size[0] = allocate ? syllable[19:13] : sof;
+  assign frame_size[1] = sof;
+  assign frame_size[2] = sof;
+  assign frame_size[3] = sof;
 
   assign field[0] = syllable[12:6];
   assign field[1] = syllable[19:13];
-  assign field[2] = syllable[26:20];
+  assign field[2] = short_base ? {5'd0, syllable[21:20]} : syllable[26:20];
   assign field[3] = syllable[33:27];
 
   always_comb begin
@@ -208,7 +545,7 @@ module idu_syllable_decoder
         KIND_PR: renamed[index] = {1'b0, rename_pr(field[index][5:0], rrb_pr)};
         default: renamed[index] = 7'd0;
       endcase
-      beyond_frame[index] = (kind[index] == KIND_GR) & (field[index] >= 7'd32) & ((field[index] - 7'd32) >= sof);
+      beyond_frame[index] = (kind[index] == KIND_GR) & (field[index] >= 7'd32) & ((field[index] - 7'd32) >= frame_size[index]);
     end
   end
 

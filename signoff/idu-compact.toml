@@ -19,9 +19,14 @@ gds = "$build/final/idu.gds"
 start = "build/final/idu.def"
 keep = ["ports", "pin_order"]
 
-# The full-window case of CTRL bit 4 stands beside the locked cases, because the
-# bench already has its twelve runs
+# The full-window case of CTRL bit 4 and the instruction-format case of renaming
+# stand beside the locked cases, because the bench already has its twelve runs
 [[extra_bench]]
 top = "idu_tb"
 files = ["tb/idu_tb.sv"]
 plusargs = ["+cases=tests/cases/eco1-window +test=full_window"]
+
+[[extra_bench]]
+top = "idu_tb"
+files = ["tb/idu_tb.sv"]
+plusargs = ["+cases=tests/cases/eco1 +test=formats"]

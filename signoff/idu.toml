@@ -12,3 +12,9 @@ period_ps = "952"
 synth = "$build/synth/idu.v"
 def = "$build/final/idu.def"
 gds = "$build/final/idu.gds"
+
+# The instruction-format case of renaming stands beside the twelve runs of the bench
+[[extra_bench]]
+top = "idu_tb"
+files = ["tb/idu_tb.sv"]
+plusargs = ["+cases=tests/cases/$revision +test=formats"]
