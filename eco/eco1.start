@@ -1,1 +1,2 @@
-b62c9a2ce411e6588c98e614c7d39fe636748976e6a1e02b8615fefb0923d01f 132197
+# Base-layer hash of build/revision-final/final/idu.def, written by scripts/base_layers.py
+b06cf01063b434880759a515fcfa1f734e036b1387aa37c6b4e612846a808da5 135313

@@ -62,6 +62,9 @@ def signal_list():
         "u_config.read_valid & u_config.reset_entry_n",
         "u_config.config_address == 0",
         "u_config.config_address == 1",
+    ]
+    signals += [f"u_config.config_address[{bit}]" for bit in range(8)]
+    signals += [
         "next(u_config.resp_data[0])",
         "next(u_config.resp_data[4])",
     ]
@@ -129,7 +132,7 @@ TAP_REACH_UM = 15.0
 def tap(found, layout, plan, signal, sign, group):
     nets = [entry for entry in found[signal] if entry["sign"] == sign]
     if not nets:
-        raise PlanError(f"no net carries {'' if sign == '+' else 'the complement of '}{signal}")
+        return tap_inverted(found, layout, plan, signal, sign, group)
     centre = layout.centre(group)
     entry = min(nets, key=lambda entry: (layout.sequential(layout.name(entry["driver"])),
                                          math.dist(layout.place(entry["driver"]), centre)))
@@ -143,6 +146,49 @@ def tap(found, layout, plan, signal, sign, group):
                  f"{math.dist(driver, centre):.1f} um from {group}")
     plan.gate(plan.nearest(driver, ["buf"]), "buf", [net], buffered)
     return buffered
+
+
+# Make the asked polarity with a spare inverter beside the driver of the other one,
+# where synthesis left only that polarity
+def tap_inverted(found, layout, plan, signal, sign, group):
+    other = "+" if sign == "-" else "-"
+    nets = [entry for entry in found[signal] if entry["sign"] == other]
+    if not nets:
+        raise PlanError(f"no net carries {signal} or its complement")
+    centre = layout.centre(group)
+    entry = min(nets, key=lambda entry: (layout.sequential(layout.name(entry["driver"])),
+                                         math.dist(layout.place(entry["driver"]), centre)))
+    net = layout.name(entry["net"])
+    driver = layout.place(entry["driver"])
+    inverted = f"eco1_tap_{len(plan.taps)}"
+    plan.taps.append(inverted)
+    plan.comment(f"{signal}{' inverted' if sign == '-' else ''} made by an inverter beside its driver, "
+                 f"{math.dist(driver, centre):.1f} um from {group}")
+    plan.gate(plan.nearest(driver, ["inv"]), "inv", [net], inverted)
+    return inverted
+
+
+# The complement of a signal as a net of the layout, from a spare inverter where
+# synthesis left only the true polarity
+def complement(found, layout, plan, signal):
+    entry = pick(found, signal, "-", required=False)
+    if entry is not None:
+        return layout.name(entry["net"])
+    entry = pick(found, signal, "+")
+    inverted = f"eco1_tap_{len(plan.taps)}"
+    plan.taps.append(inverted)
+    plan.comment(f"{signal} inverted by a spare inverter beside its driver")
+    plan.gate(plan.nearest(layout.place(entry["driver"]), ["inv"]), "inv", [layout.name(entry["net"])], inverted)
+    return inverted
+
+
+# The logic root of a signal in either polarity, the true one first
+def either_root(found, signal):
+    for sign in "+-":
+        entry = pick(found, signal, sign, required=False)
+        if entry is not None and not is_repeater(entry["cell"]):
+            return entry
+    raise PlanError(f"{signal} has no logic root of its own in either polarity")
 
 
 def root(found, signal):
@@ -275,6 +321,26 @@ class Plan:
         return best[1]
 
 
+# Tap the ID address decode, or build it from the address bits where synthesis
+# merged it into wider logic: an OR of the eight bits from spare NOR and NAND gates
+def address_nonzero(found, layout, plan):
+    signal = "u_config.config_address == 0"
+    if found[signal]:
+        return tap(found, layout, plan, signal, "-", "config0")
+    plan.comment(f"{signal} has no net; its complement is built as the OR of the address bits")
+    bits = [tap(found, layout, plan, f"u_config.config_address[{bit}]", "+", "config0") for bit in range(8)]
+    pairs = []
+    for index in range(4):
+        pairs.append(f"eco1_address_pair{index}_zero")
+        plan.gate(plan.nearest(layout.centre("config0"), ["nor2"]), "nor2", bits[2 * index:2 * index + 2], pairs[-1])
+    plan.gate(plan.nearest(layout.centre("config0"), ["nand2"]), "nand2", pairs[0:2], "eco1_address_low_set")
+    plan.gate(plan.nearest(layout.centre("config0"), ["nand2"]), "nand2", pairs[2:4], "eco1_address_high_set")
+    plan.gate(plan.nearest(layout.centre("config0"), ["nor2"]), "nor2", ["eco1_address_low_set", "eco1_address_high_set"],
+              "eco1_address_zero")
+    plan.gate(plan.nearest(layout.centre("config0"), ["inv"]), "inv", ["eco1_address_zero"], "eco1_address_set")
+    return "eco1_address_set"
+
+
 def make_plan(found, layout):
     plan = Plan(layout)
     name = layout.name
@@ -310,9 +376,9 @@ def make_plan(found, layout):
     reset = tap(found, layout, plan, "u_config.reset_n", "+", "config1")
     answer = tap(found, layout, plan, "u_config.read_valid & u_config.reset_entry_n", "+", "config1")
     address_ctrl = tap(found, layout, plan, "u_config.config_address == 1", "+", "config1")
-    address_id_n = tap(found, layout, plan, "u_config.config_address == 0", "-", "config0")
+    address_id_n = address_nonzero(found, layout, plan)
     next4 = name(root(found, "next(u_config.resp_data[4])")["net"])
-    next0_n = name(pick(found, "next(u_config.resp_data[0])", "-")["net"])
+    next0_n = complement(found, layout, plan, "next(u_config.resp_data[0])")
     plan.gate("config1", "inv", [bit_low], "eco1_a_on_m")
     plan.gate("config1", "nand2", [reset, answer], "eco1_answer_n")
     plan.gate("config1", "nand2", [address_ctrl, "eco1_a_on_m"], "eco1_read_bit4_n")
@@ -334,7 +400,7 @@ def make_plan(found, layout):
         for position in (2, 3, 4, 5):
             entry = {"thread": thread, "position": position}
             if position < LANES - 1:
-                entry["is_i"] = root(found, thread_signal(thread, f"is_i[{position}]"))
+                entry["is_i"] = either_root(found, thread_signal(thread, f"is_i[{position}]"))
                 entry["place"] = layout.place(entry["is_i"]["driver"])
             else:
                 term = pick(found, f"{thread_signal(thread, 'is_i[5]')} & {thread_signal(thread, 'i_full[5]')}", "+",
@@ -397,16 +463,27 @@ def make_plan(found, layout):
         low = thread_bit[thread]
         if position < LANES - 1:
             plan.comment(f"thread {thread} position {position}: I-port request on {group}, {distance:.1f} um away")
-            is_i = name(entry["is_i"]["net"])
-            loads = list(layout.loads.get(is_i, []))
-            plan.gate(group, "inv", [is_i], f"eco1_{label}_is_i_n")
+            request = name(entry["is_i"]["net"])
+            loads = list(layout.loads.get(request, []))
+            inverted = entry["is_i"]["sign"] == "-"
+            if inverted:
+                plan.comment(f"its request is inverted in the netlist ({request}), so the new one is inverted too")
+                is_i_n = request
+            else:
+                is_i_n = f"eco1_{label}_is_i_n"
+                plan.gate(group, "inv", [request], is_i_n)
             plan.gate(group, "nand2", [polarity(entry, group, label, 2, "-"), polarity(entry, group, label, 0, "-")],
                       f"eco1_{label}_high_set")
             plan.gate(group, "nand2", [polarity(entry, group, label, 1, "+"), low], f"eco1_{label}_free")
-            plan.gate(group, "oai22", [f"eco1_{label}_is_i_n", f"eco1_{label}_is_i_n", f"eco1_{label}_high_set",
+            plan.gate(group, "oai22", [is_i_n, is_i_n, f"eco1_{label}_high_set",
                                        f"eco1_{label}_free"], f"eco1_{label}_i_only")
+            new_request = f"eco1_{label}_i_only"
+            if inverted:
+                new_request = f"eco1_{label}_i_only_n"
+                inverter_group = group if plan.free(group, "inv") else plan.nearest(entry["place"], ["inv"])
+                plan.gate(inverter_group, "inv", [f"eco1_{label}_i_only"], new_request)
             for instance, pin in loads:
-                plan.connect(instance, pin, f"eco1_{label}_i_only")
+                plan.connect(instance, pin, new_request)
             continue
 
         # Position 5: the class bits that reach its I-port test, or every split load
@@ -466,7 +543,8 @@ def write_eligibility(found, path):
     rows = []
     for thread in range(THREADS):
         for position in (2, 3, 4):
-            rows.append((f"t{thread}_p{position}_is_i", root(found, thread_signal(thread, f"is_i[{position}]"))["net"]))
+            rows.append((f"t{thread}_p{position}_is_i",
+                         either_root(found, thread_signal(thread, f"is_i[{position}]"))["net"]))
         for bit in range(CLASS_BITS):
             for entry in found[class_bit(thread, LANES - 1, bit)]:
                 rows.append((f"t{thread}_p5_class{bit}{'' if entry['sign'] == '+' else '_n'}", entry["net"]))
