@@ -321,6 +321,20 @@ WINDOW_RUN := +cases=tests/cases/eco1-window +test=full_window
 bench-window: final-rtl
 	scripts/run_bench.sh --design $(DESIGN_FILE) --run "$(WINDOW_RUN)"
 
+# The instruction-format case of renaming on the revision's RTL (base, final or eco1),
+# or with FORMATS_PATCH applied to the copy as well
+FORMATS_PATCH ?=
+FORMATS_OUT ?= build/bench-formats/$(REVISION)
+FORMATS_PATCHES := $(if $(filter-out base,$(REVISION)),$(REVISION_PATCHES)) $(FORMATS_PATCH)
+
+.PHONY: bench-formats
+bench-formats:
+	@rm -rf $(FORMATS_OUT) && mkdir -p $(FORMATS_OUT) && cp -r rtl $(FORMATS_OUT)/rtl
+	@for patch in $(FORMATS_PATCHES); do patch -s -p1 -d $(FORMATS_OUT) < $$patch || exit 1; done
+	@echo "bench-formats: $(or $(strip $(FORMATS_PATCHES)),no patch) applied to a copy in $(FORMATS_OUT)/rtl"
+	@ls $(FORMATS_OUT)/rtl/idu_pkg.sv > $(FORMATS_OUT)/rtl.f && ls $(FORMATS_OUT)/rtl/*.sv | grep -v '/idu_pkg.sv$$' >> $(FORMATS_OUT)/rtl.f
+	BENCH_BUILD=$(FORMATS_OUT)/bench scripts/run_bench.sh --revision final $(FORMATS_OUT)/rtl.f --cases tests/cases/$(REVISION) --run "+test=formats"
+
 # Reference model self-test and the generated test cases
 .PHONY: model-test cases cases-check
 model-test:

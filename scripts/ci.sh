@@ -111,6 +111,8 @@ final_functions() {
   step window-fails window_fails
   step function-eco1 signoff_step build/ci/function-eco1 $ECO1 --only design,bench,coverage
   step window-eco1 make bench-window REVISION=eco1
+  step formats-final make bench-formats REVISION=final
+  step formats-eco1 make bench-formats REVISION=eco1
 }
 
 # Function checks of the fast RTL, in turn
@@ -201,6 +203,16 @@ window_fails() {
   [ "$status" -ne 0 ] && grep -q '^bench: FAIL full_window' build/ci/window-final.log
 }
 
+# The instruction-format case failing on the decoder that chose each register file
+# from the class and major opcode
+formats_fails() {
+  make bench-formats REVISION=base FORMATS_PATCH=tests/formal/renaming_by_major.patch \
+    FORMATS_OUT=build/ci/formats-bad > build/ci/formats-bad.log 2>&1
+  local status=$?
+  grep '^bench:' build/ci/formats-bad.log | tail -n 3
+  [ "$status" -ne 0 ] && grep -q '^bench: FAIL formats' build/ci/formats-bad.log
+}
+
 # The start's hash check failing on a start with one cell moved
 eco_start_fails() {
   local moved=build/ci/start-moved.def
@@ -227,6 +239,8 @@ released_fails() {
 checks_group() {
   step model-test make model-test
   step cases-check make cases-check
+  step formats-base make bench-formats REVISION=base
+  step formats-fails formats_fails
   beside function-base signoff_step build/ci/function-base --only lock,design,bench,coverage,mutants
   # One proof at a time: three side by side slowed the four placements from about
   # 130 s to 330 to 460 s

@@ -59,8 +59,8 @@ if [ ${#extra_runs[@]} -gt 0 ]; then
 fi
 
 # Build once
-build=build/bench/$revision
-[ "$revision" != design ] || build=build/bench/$(basename "$design" .json)
+build=${BENCH_BUILD:-build/bench/$revision}
+[ "$revision" != design ] || [ -n "${BENCH_BUILD:-}" ] || build=build/bench/$(basename "$design" .json)
 mkdir -p "$build/logs"
 echo "bench: building $(basename "$build") into $build"
 build_start=$(date +%s.%N)
