@@ -19,9 +19,8 @@ against 19,745), with the same ports, pin edges and pin order
    :alt: Routed compact part, 185.76 x 92.88 um
 
 The released layouts are held to base-layer hashes in ``released/``, so every rebuild
-must give the same layout. The hashes of the base, final and fast layouts are those of
-release 1.3, and the compact layout's was written from the clean build of the release
-1.4 run.
+must give the same layout. The hashes are those of the layouts of release 1.6, built
+from the RTL with renaming by instruction format (``runs/release-1.6.rst``).
 
 The final drop was forecast at about 8% more logic, which gave the 57% placed
 utilization of the specification. It added 242 cells (0.5%), because the base crossbar
@@ -113,6 +112,8 @@ It runs the following:
 * the mutant proof and its failing counterpart, the power and tree audits' failing
   cases, and the fast RTL's equivalence with the eco1 RTL and its failing counterparts
 * the full-window case on eco1 and fast, and failing on the final RTL
+* the instruction-format case on base, final and eco1, and failing on the decoder that
+  chose each register file from the class and major opcode
 * the flow of base, final, fast and compact at full size through detailed routing to
   GDS, and eco1's ECO stage on the final layout
 * their flow reports against ``signoff/pending``, and the floorplan check, port
@@ -139,7 +140,7 @@ Each step writes its log to ``build/ci/steps``, every listed step without a resu
 counts as failed, and the end of the log gives each step's start and end in seconds from
 the start of CI.
 
-The script has 70 steps. Alone in a clean clone with an empty home folder, all of them
+The script has 74 steps. At release 1.5 it had 70. Alone in a clean clone with an empty home folder, all of them
 passed in 23.7 minutes (1,424 s) at commit 770fd99, in 21.5 minutes at 2219699 and in
 21.9 minutes at c8d7ff3, and in 29.7 to 33.9 minutes in five runs of the commits before
 them, while the machine ran most steps 13 to 37% slower than in the release 1.5 run of
@@ -166,6 +167,17 @@ writes of bit 4, four in each direction, each while one thread's window holds si
 A-type bundles behind held issue ports, and checks the first group after the write. It
 runs as the sign-off command's extra bench of eco1 and fast, because the bench already
 has its twelve runs, and as ``make bench-window``, which fails on the final RTL.
+
+The ``formats`` case of base, final and eco1 sends one syllable of every row of the
+renaming table (interface specification, Renaming), the alloc boundary and an L and X
+pair, one bundle every 12 cycles, on a frame that moves GR, FR and PR registers by
+different amounts, so that a field renamed in the wrong file shows in its value. It
+runs as an extra bench of every revision and as ``make bench-formats``, and CI shows it
+failing on the decoder that chose the file from the class and major opcode
+(``tests/formal/renaming_by_major.patch``). The frame case's generator lists the double
+wraps of the rename arithmetic that its locked stimulus no longer reaches on lane 4
+(and lane 5 in the final revision), since fewer of its random fields are GR under the
+format table.
 
 The sign-off command's mutants are caught at 93% in its default draw of each revision
 (28 of 30, one more proved equivalent by the command) and at 100% in control logic (20
@@ -212,16 +224,16 @@ These figures complete the README's table of targets and come from the same runs
      - Compact
    * - Synthesized cells
      - about 80,000 forecast; corrected plan 45,000 and 45,400
-     - 45,114
-     - 45,356
-     - the final's cells (its RTL synthesizes to 45,317)
-     - 45,631 (synthesized at 869 ps)
-     - 45,317 (the eco1 RTL at 952 ps)
+     - 46,030
+     - 46,635
+     - the final's cells (its RTL synthesizes to 47,188)
+     - 46,981 (synthesized at 869 ps)
+     - 47,188 (the eco1 RTL at 952 ps)
    * - Spare cells
      - about 12 a group on a grid of about 20 um and beside the eligibility logic
      - 60 groups, 720 cells, every site within 24 um of each kind
      - the same
-     - the same, 99 used
+     - the same, 115 used
      - the same, placed as in the final revision, none used
      - 54 groups, 648 cells, every site within 23.1 um of each kind, none used
 
@@ -243,46 +255,28 @@ from each run, not the specification's share alone.
      - 145.8 mW
    * - Clock tree
      - 4.8 mW
-     - 5.2 mW
+     - 5.3 mW
    * - Flops and clock gates
-     - 10.4 mW
-     - 11.6 mW
+     - 10.5 mW
+     - 11.4 mW
    * - Logic
-     - 12.8 mW
-     - 14.1 mW
+     - 13.2 mW
+     - 14.6 mW
    * - Total
-     - 161.3 mW
-     - 176.8 mW
+     - 161.8 mW
+     - 177.0 mW
 
 Figures and their runs
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The release run of release 1.5, ``make signoff SIGNOFF_RELEASE=1`` in a clean checkout
-of commit 1e1de45, gave SIGNOFF PASS for base, final, eco1 and compact, and the same
-figures as the recording runs below. The fast part gave its same figures and failed the
-release bars on the pending power goal alone (``runs/release-1.5.rst``). Release 1.4's
-run of commit 45698c4 gave the same (``runs/release-1.4.rst``).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Revision
-     - Recording run
-     - Record
-   * - Base, final, eco1
-     - ``make signoff SIGNOFF_RECORD=1`` at commit bb85595, with the layouts rebuilt
-       unchanged against the base-layer hashes of release 1.3
-     - ``runs/signoff-1.1.rst``
-   * - Fast
-     - ``make signoff REVISION=fast SIGNOFF_RECORD=1`` at commit 515c84f, with the
-       figures marked "at release 1.2" from that release
-     - ``runs/power-recovery.rst``
-   * - Compact
-     - ``make signoff REVISION=compact SIGNOFF_RECORD=1`` at commit 5130ffd
-     - ``runs/compact-trial.rst``, ``runs/release-1.4.rst``
-
-Release 1.2 (commit a3edb40) signed off the fast part at 177.2 mW, before the power
-goal was set.
+Every figure of the README and of this guide comes from the recording run of release
+1.6, ``make signoff SIGNOFF_RECORD=1`` in the working checkout at commit eb84419, with
+the layouts built from the RTL with renaming by instruction format. The release run,
+``make signoff SIGNOFF_RELEASE=1`` in a clean clone of commit e7a74a7, rebuilt every
+layout to its released hash and gave the same figures, SIGNOFF PASS for base, final,
+eco1 and compact, and for the fast part a failure of the release bars on its pending
+power goal alone (``runs/release-1.6.rst``). The figures
+marked "at release 1.2" come from that release (``runs/power-recovery.rst``).
 
 Status
 ------
@@ -291,37 +285,37 @@ These items are closed:
 
 * Every unit is at full size in RTL, with ``LANES`` = 6, and the RTL is frozen with the
   outline of 198.72 x 99.36 um (plan, RTL freeze).
+* The renaming follows the instruction formats: each field's register file comes from
+  the format of its syllable, A5's r3 from bits 21:20, ``out_of_frame`` counts GR fields
+  only and judges alloc's r1 against the instruction's sof (interface specification,
+  Renaming). The ``formats`` case passes on every revision and fails on the decoder of
+  release 1.5 (``runs/release-1.6.rst``).
 * The testbench passes every run on the RTL of the five revisions, with coverage in CI
   and mutants in the sign-off of each.
-* The base, final, eco1 and fast revisions were routed, merged to GDS and signed off.
-  Every check of the sign-off command ran in both modes and gave SIGNOFF PASS for each
-  (for the fast part at release 1.2, before its power goal was set), and every own check
-  passed (``runs/signoff-1.1.rst``, ``runs/eco1.rst``, ``runs/signoff-1.2.rst``).
+* The five revisions were routed again from the corrected RTL, merged to GDS and signed
+  off in the recording run of release 1.6: SIGNOFF PASS for base, final, eco1 and
+  compact, SIGNOFF OPEN for fast on its pending power goal alone, and every own check
+  and hand-off check passed.
 * The fast part closes 869 ps with the eco1 RTL, which ``make fast-rtl-equiv`` proves
-  equal to its own RTL register for register (``runs/speed-grade-trial.rst``). Release
-  1.3 recovers its area to 8,534.4 um2, its hold delay cells to 1,587 and its SLVT cells
-  to 3,155, none sequential (``runs/power-audit.rst``, ``runs/power-recovery.rst``).
-  Its area, delay-cell and SLVT targets are met.
+  equal to its own RTL register for register (``runs/speed-grade-trial.rst``). Its area
+  (8,621.7 um2), hold delay cells (1,852) and SLVT cells (5,637, none sequential) meet
+  their targets.
 * The base, final and fast layouts carry spare cells, placed by query, with their flops
   on the chains (``runs/spare-cells.rst``).
-* ECO 1 is a metal-only change. Every cell of eco1 stands where the final revision
-  placed it, as the ECO stage's hash check of the start and the sign-off command's
-  frozen check show, and its layout is proved equal to the eco1 RTL.
+* ECO 1 is a metal-only change, planned again on the final layout of release 1.6 (115
+  spare cells). Every cell of eco1 stands where the final revision placed it, as the ECO
+  stage's hash check of the start and the sign-off command's frozen check show, and its
+  layout is proved equal to the eco1 RTL.
 * The four revisions in the frozen outline have the same die, rows, macros and pins
-  (``make same-outline``), and the rebuilt base, final and fast layouts equal their
-  release 1.3 layouts and the compact layout its release 1.4 layout by base-layer hash
-  (``make released-layouts``, seen to fail on a moved final and compact cell in CI).
+  (``make same-outline``), and the rebuilt base, final, fast and compact layouts equal
+  their release 1.6 layouts by base-layer hash (``make released-layouts``, seen to fail
+  on a moved final and compact cell in CI).
 * The compact part is the eco1 RTL at 952 ps in 185.76 x 92.88 um (17,253 um2, goal at
-  most 17,300), routed with no overflow and no router DRC violation. It gave SIGNOFF PASS
-  with ``[frozen]`` holding its ports and pin order to the base's layout, and every own
-  check passed, its floorplan check with its own outline and a 59 to 63% window
-  (``runs/compact-trial.rst``).
-* The gap between the flow's and sign-off's hold (fast part: +5.3 against +3.3 ps) comes
-  from the extraction, and the compact part's 7 ps routed hold margin follows from it
-  (``runs/hold-correlation.rst``).
-* CI runs alone in 21.5 to 23.7 minutes at commits 770fd99, 2219699 and c8d7ff3 with every
-  step that the requirements put in it, and took up to 31 minutes in runs of its arrangement while the machine ran
-  slower (``runs/ci-1.5.rst``).
+  most 17,300), routed with no overflow and no router DRC violation at 62.5% placed
+  utilization, within its 59 to 63% window (``runs/compact-trial.rst``).
+* The gap between the flow's and sign-off's hold comes from the extraction, and the
+  compact part's 7 ps routed hold margin follows from it (``runs/hold-correlation.rst``).
+* CI runs every step that the requirements put in it (Testing).
 * ``make handoff`` builds and checks the hand-off views of the five revisions,
   including the abstract LEF against the routed DEF, a chip-level route to every pin of
   the abstract and each mode's constraints against the netlist (integration notes,
@@ -329,13 +323,18 @@ These items are closed:
 
 These items are open:
 
-* The fast part is not signed off (SIGNOFF OPEN). Its power at TT is 176.76 mW against
-  the goal of 175.6 mW after four attempts, which were chains stitched by clock leaf
-  with hold padded only where it misses, clock gates on quiet registers, recovery by
-  down-sizing and LVT, and a clock tree audit by level whose levers give about 1.07 mW
-  against the 1.16 mW gap before any repair, so that no tree was built. The flops, logic
-  and clock tree follow the workload at 1.15 GHz (``signoff/pending``,
-  ``runs/power-recovery.rst``, ``runs/fast-tree-audit.rst``).
+* The fast part is not signed off (SIGNOFF OPEN). Its power at TT is 176.98 mW against
+  the goal of 175.6 mW (176.76 mW before the renaming repair) after four attempts, which
+  were chains stitched by clock leaf with hold padded only where it misses, clock gates
+  on quiet registers, recovery by down-sizing and LVT, and a clock tree audit by level of
+  the release 1.5 layout whose levers gave about 1.07 mW against its 1.16 mW gap before
+  any repair, so that no tree was built. The audit was not repeated on the new layout
+  (``signoff/pending``, ``runs/power-recovery.rst``, ``runs/fast-tree-audit.rst``).
+* The frame case's generator lists as misses the double wraps of the GR rename
+  arithmetic that its locked stimulus no longer gives on lane 4 (and lane 5 in the final
+  revision) under the format table. No case was added for them.
+* The renaming table gives none for every encoding that it does not list, also where a
+  later processor generation defines an instruction there.
 * ``eco/fast.patch`` is empty. The one timing change tried lost slack at global route,
   and the clock gates tried at release 1.3 cost more repair power than they saved.
 * The kit has no layout of ``fakeram_32x46``, so the macros are empty cells in the GDS,
@@ -344,15 +343,16 @@ These items are open:
   block needs, because the router's model writer takes one cell arc faster than its own
   delay calculation. The model check allows this pessimism and reports it.
 * The mutants that the testbench cannot catch are listed under Verification.
-* The scan ports' chain ends stand up to 184 um from their pins. The plan exempts them,
+* The scan ports' chain ends stand up to 265 um from their pins. The plan exempts them,
   because they are timed in shift mode alone.
 * The spare delay cells were not needed by ECO 1, so hold repair with them is untried.
 * The abstract's pin access was tried only with the router that built the block.
 * For the compact part, M6 over the bank rows and another macro arrangement were not
   tried, because the M2 build routed. Its pins stand at new places, so the chip-level
   routes to it change (integration notes, Compact part).
-* The release run takes 142 minutes with the sign-off runs in fixed lanes. Starting each
-  run on free memory and load alone was not tried (``runs/release-1.5.rst``).
+* The release run takes 63 minutes on this machine with the sign-off runs in fixed
+  lanes (memory peak 39.3 GB of 47). Starting each run on free memory and load alone was
+  not tried (``runs/release-1.6.rst``).
 
 Run records
 -----------
@@ -366,4 +366,5 @@ clock tree audit (``fast-tree-audit.rst`` with its generated tables in
 ``fast-tree-audit-tables.rst``), the compact part
 (``compact-trial.rst``, ``compact-congestion-first.png``, ``layout-compact.png``), the
 hold correlation of flow and sign-off (``hold-correlation.rst``), the CI timing
-(``ci-1.5.rst``) and the releases (``release-1.0.rst`` to ``release-1.5.rst``).
+(``ci-1.5.rst``, ``ci-1.6.rst``) and the releases (``release-1.0.rst`` to
+``release-1.6.rst``).

@@ -652,8 +652,108 @@ decided something stands beside this table.
      - 0
      - 8,354.7 routed cells
      - ``release-1.5.rst``
+   * - eb84419, recording run
+     - base
+     - sign-off, SIGNOFF PASS
+     - +29.4
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 8,836.9 routed cells
+     - ``release-1.6.rst``
+   * - eb84419, recording run
+     - final
+     - sign-off, SIGNOFF PASS
+     - +25.4
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 8,937.9 routed cells
+     - ``release-1.6.rst``
+   * - eb84419, recording run
+     - eco1
+     - sign-off, SIGNOFF PASS
+     - +13.7
+     - 0
+     - +2.9
+     - 0
+     - 0
+     - 8,937.9 routed cells
+     - ``release-1.6.rst``
+   * - eb84419, recording run
+     - fast
+     - sign-off, SIGNOFF OPEN on the pending power goal
+     - +4.5
+     - 0
+     - +3.2
+     - 0
+     - 0
+     - 8,621.7 routed cells
+     - ``release-1.6.rst``
+   * - eb84419, recording run
+     - compact
+     - sign-off, SIGNOFF PASS
+     - +24.1
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 8,444.2 routed cells
+     - ``release-1.6.rst``
+   * - e7a74a7, clean clone
+     - base
+     - release sign-off, SIGNOFF PASS
+     - +29.4
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 8,836.9 routed cells
+     - ``release-1.6.rst``
+   * - e7a74a7, clean clone
+     - final
+     - release sign-off, SIGNOFF PASS
+     - +25.4
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 8,937.9 routed cells
+     - ``release-1.6.rst``
+   * - e7a74a7, clean clone
+     - eco1
+     - release sign-off, SIGNOFF PASS
+     - +13.7
+     - 0
+     - +2.9
+     - 0
+     - 0
+     - 8,937.9 routed cells
+     - ``release-1.6.rst``
+   * - e7a74a7, clean clone
+     - fast
+     - release sign-off, SIGNOFF FAIL on the pending power goal
+     - +4.5
+     - 0
+     - +3.2
+     - 0
+     - 0
+     - 8,621.7 routed cells
+     - ``release-1.6.rst``
+   * - e7a74a7, clean clone
+     - compact
+     - release sign-off, SIGNOFF PASS
+     - +24.1
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 8,444.2 routed cells
+     - ``release-1.6.rst``
 
-The area column is taken at placement, except in the rows of releases 1.3 to 1.5, the tree audit and the
+The area column is taken at placement, except in the rows of releases 1.3 to 1.6, the tree audit and the
 compact part's sign-off, which give the routed standard-cell area of the sign-off command. Slack is at 869 ps for the fast revision. The clock tree, hold buffers and repair raise
 the routed base to 10,863 um2 (57% of the core) at commit 7357e7f. Slack in the
 sign-off rows is the sign-off command's, and the flow's routed figures for commit
