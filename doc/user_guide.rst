@@ -140,11 +140,10 @@ Each step writes its log to ``build/ci/steps``, every listed step without a resu
 counts as failed, and the end of the log gives each step's start and end in seconds from
 the start of CI.
 
-The script has 74 steps. At release 1.5 it had 70. Alone in a clean clone with an empty home folder, all of them
-passed in 23.7 minutes (1,424 s) at commit 770fd99, in 21.5 minutes at 2219699 and in
-21.9 minutes at c8d7ff3, and in 29.7 to 33.9 minutes in five runs of the commits before
-them, while the machine ran most steps 13 to 37% slower than in the release 1.5 run of
-25.4 minutes (``runs/ci-1.5.rst``, which names each run).
+The script has 74 steps. Alone in a clean clone with an empty home folder, all of them
+passed in 14.7 minutes (883 s) at commit 7929074 (``runs/ci-1.6.rst``). At release 1.5 its
+70 steps had taken 21.5 to 25.4 minutes alone, on a machine about 1.5 times slower
+(``runs/ci-1.5.rst``, ``runs/ci-1.6.rst``).
 At release 1.4, 63 steps had taken 36.8 minutes beside a release run.
 
 Verification
@@ -315,7 +314,8 @@ These items are closed:
   utilization, within its 59 to 63% window (``runs/compact-trial.rst``).
 * The gap between the flow's and sign-off's hold comes from the extraction, and the
   compact part's 7 ps routed hold margin follows from it (``runs/hold-correlation.rst``).
-* CI runs every step that the requirements put in it (Testing).
+* CI runs every step that the requirements put in it, alone in 14.7 minutes at commit
+  7929074 (``runs/ci-1.6.rst``).
 * ``make handoff`` builds and checks the hand-off views of the five revisions,
   including the abstract LEF against the routed DEF, a chip-level route to every pin of
   the abstract and each mode's constraints against the netlist (integration notes,
