@@ -269,7 +269,7 @@ Figures and their runs
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Every figure of the README and of this guide comes from the recording run of release
-1.6, ``make signoff SIGNOFF_RECORD=1`` in the working checkout at commit eb84419, with
+1.6, ``make signoff SIGNOFF_RECORD=1`` in the working checkout at commit ba1bf4e, with
 the layouts built from the RTL with renaming by instruction format. The release run,
 ``make signoff SIGNOFF_RELEASE=1`` in a clean clone of commit e7a74a7, rebuilt every
 layout to its released hash and gave the same figures, SIGNOFF PASS for base, final,

@@ -652,7 +652,7 @@ decided something stands beside this table.
      - 0
      - 8,354.7 routed cells
      - ``release-1.5.rst``
-   * - eb84419, recording run
+   * - ba1bf4e, recording run
      - base
      - sign-off, SIGNOFF PASS
      - +29.4
@@ -662,7 +662,7 @@ decided something stands beside this table.
      - 0
      - 8,836.9 routed cells
      - ``release-1.6.rst``
-   * - eb84419, recording run
+   * - ba1bf4e, recording run
      - final
      - sign-off, SIGNOFF PASS
      - +25.4
@@ -672,7 +672,7 @@ decided something stands beside this table.
      - 0
      - 8,937.9 routed cells
      - ``release-1.6.rst``
-   * - eb84419, recording run
+   * - ba1bf4e, recording run
      - eco1
      - sign-off, SIGNOFF PASS
      - +13.7
@@ -682,7 +682,7 @@ decided something stands beside this table.
      - 0
      - 8,937.9 routed cells
      - ``release-1.6.rst``
-   * - eb84419, recording run
+   * - ba1bf4e, recording run
      - fast
      - sign-off, SIGNOFF OPEN on the pending power goal
      - +4.5
@@ -692,7 +692,7 @@ decided something stands beside this table.
      - 0
      - 8,621.7 routed cells
      - ``release-1.6.rst``
-   * - eb84419, recording run
+   * - ba1bf4e, recording run
      - compact
      - sign-off, SIGNOFF PASS
      - +24.1

@@ -190,8 +190,10 @@ Runs
 ----
 
 The recording run, ``make signoff SIGNOFF_RECORD=1`` in the working checkout at commit
-eb84419 with the layouts already built at 4 threads, took 62 minutes from its first phase
-(22:55) to its last verdict (23:57), the sign-off runs in three lanes, and gave::
+ba1bf4e with the layouts already built at 4 threads, took 62 minutes from its first phase
+(22:55) to its last verdict (23:57), the sign-off runs in three lanes. Commit eb84419,
+which added CI's format steps, was made while it ran and changed no input of sign-off.
+It gave::
 
    signoff: base passed: SIGNOFF PASS idu-base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record; own checks: all passed; hand-off timing models: passed
    signoff: final passed: SIGNOFF PASS idu-final: 29 passed; not applicable: antenna, rebuilt, levels, faults, record; own checks: all passed; hand-off timing models: passed
